@@ -86,11 +86,10 @@ cycles. ``gw_start_ready`` can be high in any cycle.
 2.3 Timebase
 ------------
 
-``tbase_time`` counts ticks and is sampled on every ``clk`` edge. Only bits
-[15:0] are used by the timer wheel. It is expected to step forward by zero
-or more ticks between samples. A backward step (section 6.4) is flagged.
-Bits [31:16] are compared against their previous value, and any backward
-step of the full 32-bit value sets the same flag.
+``tbase_time`` counts ticks and is sampled on every ``clk`` edge. It is
+expected to step forward by zero or more ticks between samples. The timer
+wheel uses bits [15:0]. A sample that is lower than the previous one, taken
+as a 32-bit number, is a backward step (section 6.4).
 
 2.4 Scan
 --------
@@ -482,8 +481,8 @@ The core acts on the synchronized reset, two to three cycles after ``rst_n``
 falls. A transfer that a port takes in those cycles is discarded by the
 reset. While the synchronized reset is active every core register takes its
 reset value, ``book_evt_ready``, ``gw_start_ready``, ``book_cls_valid`` and
-``pub_res_valid`` are low, and every auction, queued close and result and
-counter is lost. The registers return to their reset values.
+``pub_res_valid`` are low, and every auction, queued close and result is lost.
+The registers and counters return to their reset values.
 
 After the synchronized reset ends, the core clears both index ways and the
 wheel in 256 cycles. During the clear ``book_evt_ready`` and
@@ -495,8 +494,9 @@ An AHB transfer whose data phase meets a core reset ends with an ERROR
 response and has no effect. A transfer that starts while the core is in
 reset also ends with ERROR. Transfers during the clear are served.
 
-``rst_n`` must stay low for at least 8 ``hclk`` cycles (20 ns, 16 ``clk``
-cycles). This covers the two-flip-flop synchronizer, one cycle of reset on
+``rst_n`` must stay low for at least 16 ``clk`` cycles and at least 8
+``hclk`` cycles, whichever is longer at the clock frequencies in use (20 ns in
+the ``func`` mode). This covers the two-flip-flop synchronizer, one cycle of reset on
 every core register, and the time that the fabric side needs to see the core
 reset through its own synchronizer and end a pending transfer.
 
@@ -525,7 +525,9 @@ after the clear.
 ==============
 
 The block is placed on the chip with the book engine on its west side, the
-gateway and publisher on its east side and the fabric on its north side. Its
+gateway and publisher on its east side, and the fabric and the timebase on
+its north side. The core clock, the core reset and the scan ports are on the
+south side. Its
 supply pins are on M9. Static drop is measured with feed points at the chip's
 bump pitch on the M9 straps, which is an assumption of this block that the
 chip must keep.

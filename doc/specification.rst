@@ -1,0 +1,583 @@
+.. ==========================================================================
+.. specification.rst: plan, floorplan and clocking of the block
+.. ==========================================================================
+
+================================
+Auction scheduler: specification
+================================
+
+1 Design
+========
+
+The auction scheduler keeps up to 1,024 open single-order price-improvement
+auctions of one matching engine, at most four for each option series. It
+checks every book event against the open auctions of its series, folds new
+auctions into their series, expires auctions from a timer wheel, and sends
+closes to the book engine in start order, one allocation at a time. The chip
+carries eight copies, one for each matching engine.
+
+The block is hardened flat on ASAP7 as one level, ``auction_scheduler``, at
+800 MHz. It holds about 48,000 standard cells and eleven SRAM macros. Ports,
+messages, registers and ordering rules are given in the interface
+specification and are not repeated here.
+
+A book event runs through the event lane, which looks up its series in a
+hashed two-way index, reads the terms of up to four auctions (one per bank)
+and evaluates them in four lanes. Starts and expiries share the side lane.
+The wheel engine keeps the expiry lists. Closes wait in the close queue and
+leave one at a time, each after the previous one's fence.
+
+2 Units
+=======
+
+The units are listed below with their planned cell counts. The counts are the
+plan's estimates and will be replaced by the first synthesis.
+
+.. table:: Units
+
+   ==================== ============================================================ ======== ===========
+   Unit                 Function                                                     Plan     Synthesis
+   ==================== ============================================================ ======== ===========
+   ``event_input``      book link port register, field check, series hash, issue      1,500    not yet run
+   ``index_lookup``     index reads, tag compare, way select, row select, buffers     2,000    not yet run
+   ``evaluator``        four lanes, forwarding, sweep, write-back, fold-in, expiry   10,000    not yet run
+   ``side_lane``        admission, bank and row choice, free-row map, expiry issue    6,500    not yet run
+   ``wheel_engine``     wheel list appends and unlinks, walker                        3,000    not yet run
+   ``close_queue``      ``CLOSE_QUEUE_DEPTH`` entries of 61 bits, reservations        7,500    not yet run
+   ``close_sequencer``  one close in flight, fence tags, timeout, retire              1,000    not yet run
+   ``result_queue``     eight results, reservations                                   2,500    not yet run
+   ``start_input``      gateway port register, skid buffer, field check               1,000    not yet run
+   ``host_interface``   AHB-Lite subordinate, crossing, registers, counters           5,000    not yet run
+   memory wrappers      SRAM wrappers and their phase multiplexers                    3,000    not yet run
+   after synthesis      scan, clock tree, hold and repair buffers                     5,000    not yet run
+   total                                                                             48,000    not yet run
+   ==================== ============================================================ ======== ===========
+
+SRAMs, clock gates and synchronizers are reached only through the wrappers
+``sram_256x64``, ``sram_256x32``, ``clock_gate`` and ``sync_2ff``.
+
+3 Memories
+==========
+
+3.1 Macros
+----------
+
+The block uses eleven single-port macros of two shapes from the kit. The
+instances and their contents are as follows.
+
+.. table:: Macro instances
+
+   ================================ ================= ==========================================
+   Instance                         Macro             Contents
+   ================================ ================= ==========================================
+   ``u_index_way0``                 fakeram_256x64    index way 0, one series entry per set
+   ``u_index_way1``                 fakeram_256x64    index way 1, one series entry per set
+   ``u_context_bank{0..3}_b``       fakeram_256x64    terms half of each bank, one word per row
+   ``u_context_bank{0..3}_a``       fakeram_256x64    wheel half of each bank, one word per row
+   ``u_wheel``                      fakeram7_256x32   head, tail and count of each wheel slot
+   ================================ ================= ==========================================
+
+The macro itself is ``u_sram`` inside its wrapper, so its flat name is, for
+example, ``u_context_bank2_b.u_sram``. The floorplan scripts find macros by
+these names. Both shapes have their signal pins on the west edge (in R0) on
+M4, and neither has a bit mask, so a partial update is a read-modify-write.
+The kit gives one typical view only (0.7 V, 25 C), with 218 ps from clock to
+output and 50 ps setup and hold. Every figure below that uses these numbers
+is an estimate. The kit's simulation models OR each write into the stored
+word, so the project supplies its own overwrite models of both shapes, and
+the sign-off configuration names them.
+
+3.2 Field layouts
+-----------------
+
+An auction is numbered ``{bank[1:0], row[7:0]}``. The index entry holds one
+series and its open auctions in start order, oldest first. The terms half is
+the only context that the event lane reads and writes, and the wheel half is
+reached only by the wheel engine. The wheel holds one word per slot,
+addressed by expiry tick[7:0]. The fields are laid out as follows.
+
+.. table:: Memory words
+
+   ============== ========= ====================================================
+   Word           Bits      Field
+   ============== ========= ====================================================
+   index entry    [0]       valid
+   index entry    [20:1]    tag, series[27:8]
+   index entry    [23:21]   member count, 0 to 4
+   index entry    [63:24]   members 0 to 3, ten bits each, member 0 the oldest
+   terms half     [23:0]    limit price
+   terms half     [43:24]   remaining size
+   terms half     [44]      side
+   terms half     [45]      open
+   terms half     [63:46]   zero
+   wheel half     [27:0]    series
+   wheel half     [43:28]   expiry tick, timebase[15:0] at admission plus window
+   wheel half     [53:44]   previous auction in the slot's list
+   wheel half     [63:54]   next auction in the slot's list
+   wheel word     [9:0]     head auction
+   wheel word     [19:10]   tail auction
+   wheel word     [30:20]   count, 0 to 1,024
+   wheel word     [31]      zero
+   ============== ========= ====================================================
+
+The series is recovered from set and tag as
+``series[7:0] = set ^ tag[7:0] ^ tag[15:8] ^ {4'b0, tag[19:16]}``. A wheel
+list ends where the slot's head and tail say, so the links have no null
+code. A close queue entry is 61 bits: auction [9:0], reason [11:10], side
+[12], series [40:13] and remaining size [60:41]. The remaining size goes
+only to the result.
+
+3.3 Withdrawn shape
+-------------------
+
+The memory release withdraws ``fakeram_256x128``. The flow's setup step
+builds a run-time copy of the ASAP7 platform under ``build/`` and deletes
+every view of that shape in the copy (LEF, Liberty and Verilog model). All
+later steps read the copy, so any reference to the withdrawn shape fails the
+build instead of silently finding it.
+
+4 Pipeline
+==========
+
+The core works in rounds of three cycles (interface specification, section
+5.1). A book event transfers only at the end of a phase-0 cycle, and a side
+operation (a start or an expiry) is issued only in a phase-0 cycle. A side
+operation issued in cycle s0 computes its result in s0+3 (phase 0), and an
+event that transfers at the end of s0 computes in s0+4 (phase 1). So the
+group stage computes at most one operation a cycle, in a fixed order, and
+each computation sees every older result.
+
+4.1 Event lane
+--------------
+
+The event lane runs as follows. Cycle 0 is the phase-0 cycle at whose end the
+event transfers.
+
+.. table:: Event lane
+
+   ===== ===== ======================================================================
+   Cycle Phase Work
+   ===== ===== ======================================================================
+   0     0     event transfers, four close queue entries reserved
+   1     1     port register holds the event, field and kind check, hash, index read
+   2     2     tag compare on both ways, way select with bypass, member rows, terms read
+   3     0     4 x 64 bits of terms registered at the evaluator input
+   4     1     evaluation with the newest terms and the final group, results registered
+   5     2     closes loaded into the close queue, index write queued
+   6     0     terms write-back, first close transfers on an idle close link
+   ===== ===== ======================================================================
+
+Cycle 2 is fixed and is not split, and evaluation fits cycle 4. A later
+result would move the index write and the write-back into the side lane's
+phases. The first close bypasses an empty queue into the sequencer's output
+register in cycle 5, which gives the six-cycle latency of the interface
+specification, section 5.2.
+
+4.2 Side lane
+-------------
+
+The side lane carries one operation a round, as follows.
+
+.. table:: Side lane
+
+   ===== ===== ======================================================================
+   Cycle Phase Work
+   ===== ===== ======================================================================
+   s0    0     index read; a start reserves a result entry, an expiry four close entries
+   s1    1     tag compare, way select, bank and row choice; terms write (start) or read (expiry)
+   s2    2     terms data registered
+   s3    0     result with the final group: start folded in or refused, expiry closes
+   s4    1     expiry closes loaded into the close queue
+   ===== ===== ======================================================================
+
+A start takes the lowest permitted bank with a free row and its lowest free
+row (interface specification, section 4.2). A refused start releases its row
+at once. An expiry closes its auction and every older member of its series.
+Side loads fall in phase 1 and event loads in phase 2, so they never meet.
+
+4.3 Memory schedule
+-------------------
+
+The ports of the index and terms memories are shared by phase as follows.
+
+.. table:: Memory ports by phase
+
+   ======================== ===================== ============================== =====================
+   Memory                   Phase 0               Phase 1                        Phase 2
+   ======================== ===================== ============================== =====================
+   index, each way          side read             event read                     write from the buffer
+   terms half, each bank    event write-back      side write or side read        event read
+   ======================== ===================== ============================== =====================
+
+The wheel halves and the wheel belong to the wheel engine in every phase.
+During the 256-cycle clear after reset the index ways and the wheel are
+written with zeros (valid 0, count 0).
+
+4.4 Views, write buffers and reissue
+------------------------------------
+
+A read sees the newest group known in its select cycle. That view combines
+the buffered index writes, newest per set and way, with any start that has
+taken its row but not yet computed. It can list a member that has since
+closed, but never misses one. At compute time the group is final, because
+every older result is known. Back-to-back events on one series take the
+previous event's terms from its write-back register.
+
+Each way has a write buffer of four entries, drained by one write in every
+phase 2. A queued write is dropped when a younger write to the same set and
+way is queued. An entry stays visible to reads until no read issued before it
+landed can still use its data. Events alone never queue more than one write
+a round, which is the drain rate. A side operation is issued only when both
+ways have room for it and for every operation in flight, so the buffer never
+overflows. An assertion in the RTL checks this.
+
+A start whose early view has no permitted bank with a free row, but whose
+final view has one, is issued again in the next free side slot. It keeps its
+place, and no younger start is issued before it (interface specification,
+section 6.5). An expiry that waits for a side slot or for close queue room is
+cancelled when an earlier operation closes its auction, and the walker then
+looks at the slot again (interface specification, section 6.6).
+
+5 Closes, results and credits
+=============================
+
+Queue room is counted in credits. The close queue keeps
+``free = CLOSE_QUEUE_DEPTH - occupied - reserved``. An event is accepted only
+while ``free >= 4``, and an event and an expiry in the same cycle need
+``free >= 8``, the event taking its four first. Each reservation returns its
+unused entries when its closes load, and every reservation loads once, with
+a count of 0 to 4, including that of a refused event.
+
+The result queue has eight entries. A start reserves one entry when it is
+issued, and a close is loaded into the sequencer's output register only with
+its result entry reserved. When a start and a close want the last entries in
+one cycle, the start goes first.
+
+The close sequencer keeps one close in flight. Tags start at 0 after reset
+and count up by one per close, modulo 256. A close is in flight from its
+transfer until the fence with its tag arrives, or until a valid retire. Then
+its result (kind 2) is queued and the side lane learns that the row is
+acknowledged. The fence timeout and the retire follow the interface
+specification, sections 7.3 and 7.4. The book engine must return fences
+without waiting for the event link (interface specification, section 5.4).
+A row is free again once its close is acknowledged and its wheel unlink is
+done.
+
+6 Wheel engine
+==============
+
+The wheel engine appends an auction to slot ``expiry[7:0]`` after its
+fold-in, and unlinks it as soon as its close is decided, whether early, swept
+or expired. It keeps up to two operations in flight on disjoint rows and
+slots, and orders the operations on one row (append before unlink).
+
+The walker keeps a 16-bit tick and steps it toward ``tbase_time[15:0]`` one
+slot at a time. In each slot it expires the head while the head is open and
+its expiry tick equals the walker's tick, then looks at the next head. A
+closed head whose unlink is pending is skipped. On a backward step of the
+timebase the walker holds and ``time_backward`` is set.
+
+A partial update is a read-modify-write, so an append costs a read and a
+write of the slot word, a write of the new auction's wheel half and a read
+and write of the old tail's. An unlink costs a read and a write of the slot
+word, a read of its own wheel half and a read and write of each neighbour.
+The walker reads one slot word per slot and the head's wheel half for each
+due auction.
+
+At one append, one unlink and one expiry per eight cycles, the wheel word
+port is busy about five cycles in eight, which leaves about three slot reads
+in eight cycles for the walker (an estimate until the wheel engine exists).
+A timebase that runs faster than that on average makes expiries late, never
+early or missed. Bursts wait in the engine's queue.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The two clocks are asynchronous. Their figures are as follows.
+
+.. table:: Clocks
+
+   ====== ======== ======== ================== ================ =======
+   Clock  Mode     Period   Setup uncertainty  Hold uncertainty Tree
+   ====== ======== ======== ================== ================ =======
+   clk    func     1.25 ns  37.5 ps            8 ps             core
+   hclk   func     2.5 ns   75 ps              8 ps             fabric
+   both   shift    10 ns    300 ps             8 ps             as func
+   ====== ======== ======== ================== ================ =======
+
+In ``func``, ``scan_en`` is 0 and both clocks run at speed. In ``shift``,
+``scan_en`` is 1 and both clocks run at 100 MHz. Each clock has one tree, and
+the SRAM clock pins hang on the register tree of the core clock. Every
+crossing goes through ``sync_2ff`` and is bounded by a 1.25 ns maximum
+delay. The host interface crosses with a four-phase request
+and acknowledge and a held address and data bundle.
+
+7.2 Resets
+----------
+
+Every flip-flop has a synchronous reset or none, because no ASAP7 scan
+flip-flop has an asynchronous reset. ``rst_n`` enters through ``sync_2ff``
+(``u_reset_sync``), and the core acts on the synchronized value.
+``ahb_hresetn`` is released synchronously to ``hclk`` and is timed as an
+ordinary input through one register stage. The effects and minimum lengths
+are given in the interface specification, section 9.
+
+7.3 Clock gating
+----------------
+
+Clock gates use ``ICGx1_ASAP7_75t_L`` through ``clock_gate``. A gate's enable
+is its group's write enable or the domain's reset, so every gated register
+takes its reset value. The test enable is ``scan_en``, so every flip-flop
+shifts. Each close queue and result queue entry has its own gate.
+
+7.4 Scan
+--------
+
+Every flip-flop lies on one of eight chains. A chain holds flip-flops of one
+clock domain only. Chains 0 to 6 hold the core domain, and chain 7 holds the
+fabric domain, which is only the AHB side of the host interface. No chain
+ends on the first stage of a synchronizer, since ``scan_out`` would then
+carry an unsynchronized value out of the block. The scan flip-flop has only
+an inverting output, so a chain inverts the data of some stages.
+
+8 Floorplan
+===========
+
+8.1 Outline and bands
+---------------------
+
+The core is a rectangle of 1.5:1 at 56% utilization of cells and macros.
+The plan's outline is about 188 um by 125 um (section 10.1). It is fixed at
+RTL freeze from the first synthesis, and the flow rounds it to whole rows
+and sites. Macros stand in a top band and a bottom band, each flush with its
+core edge, and logic fills the middle band and the gaps in the bands.
+
+The macro positions are as follows. A position is the lower-left x in um
+from the core's west edge, and the R0 pin edge is west.
+
+.. table:: Macro placement
+
+   ======================= ======= ====== ===========
+   Instance                Band    x      Orientation
+   ======================= ======= ====== ===========
+   ``u_index_way0``        top     0.0    MY
+   ``u_context_bank0_b``   top     75.12  MY
+   ``u_context_bank1_b``   top     96.16  R0
+   ``u_context_bank0_a``   top     115.04 R0
+   ``u_context_bank1_a``   top     133.92 R0
+   ``u_index_way1``        bottom  0.0    MY
+   ``u_context_bank2_b``   bottom  75.12  MY
+   ``u_context_bank3_b``   bottom  96.16  R0
+   ``u_context_bank2_a``   bottom  115.04 R0
+   ``u_context_bank3_a``   bottom  133.92 R0
+   ``u_wheel``             bottom  152.80 R0
+   ======================= ======= ====== ===========
+
+The index ways face east toward the compare logic. The terms halves face a
+4.32 um channel at the centre line (x = 91.84 to 96.16), and the evaluator
+lies between the top and bottom pairs. The wheel halves and ``u_wheel`` face
+west into their own channels. The middle band holds event input, hash, index compare, close queue and
+close sequencer in the west, evaluator and side lane in the centre, and
+start input, wheel engine and result queue in the east. The north-east
+corner, east of x = 150.64 in the top band, is free of macros and holds the
+host interface, its registers and the timebase input.
+
+Every macro has a halo of 2.16 um (eight rows) on each side, so no pin edge
+abuts another macro. The halo at the pin edge is the channel for hold
+buffers. A macro has 74 signal inputs, and five ``HB1xp67_ASAP7_75t_L``
+(0.058 um2) on each come to about 22 um2, which a 2.16 um by 42 um channel
+holds at about 24% density.
+
+8.2 Pins
+--------
+
+The pins are placed by interface on these edges.
+
+.. table:: Pin sides
+
+   ================================== ====== ===== ====================================
+   Ports                              Edge   Pins  Span
+   ================================== ====== ===== ====================================
+   ``book_*``                         west   205   middle band, y = 44.2 to 80.8
+   ``gw_*``, ``pub_*``                east   164   full height
+   ``hclk``, ``ahb_*``, ``tbase_*``   north  118   north-east corner, x = 153 to 187
+   ``clk``, ``rst_n``, ``scan_*``     south  19    between way 1 and the terms halves
+   ================================== ====== ===== ====================================
+
+The index ways sit at the west end of both bands, so the book pins lie
+between them, about 0.18 um apart, or 3.7 M4 tracks a pin. North and south
+pins are on M5. The west edge is the densest, and the floorplan check must
+confirm it.
+
+9 Power
+=======
+
+Rails run on M1 and M2 and straps on M5 and M6. A mesh on M8 and M9 carries
+power only, and the block's supply pins are on M9. The macros' M4 supply
+stripes are strapped from M5 over each macro. Signals route on M1 to M7.
+
+The static drop must stay within 3% per rail, which is 18.9 mV at 0.63 V.
+It is computed with feed points on the M9 straps at the chip's bump pitch,
+which is an assumption that the chip must keep. The 3% is the block's share,
+and the chip's own drop adds to it. The SRAM powers are 1.8 mW per 256x64
+and 1.0 mW for the 256x32, both estimates, so the macros draw 19.0 mW, about
+30 mA at 0.63 V. The cell power comes from the activity of the sustained
+workload run.
+
+Cells are LVT. SLVT may be used on at most 32% of cells, and only where
+repair needs it.
+
+10 Sizes and margins
+====================
+
+10.1 Outline
+------------
+
+The core area follows from
+
+    A = (A_macro + N_cells x 0.12 um2) / 0.56,   H = sqrt(A / 1.5),   W = 1.5 H
+
+The macro area comes from the LEF sizes, 16.72 x 42.0 um for the 256x64 and
+8.36 x 42.0 um for the 256x32. The figures are as follows.
+
+.. table:: Outline
+
+   =================== =================== ===========================
+   Figure              Plan                First synthesis
+   =================== =================== ===========================
+   macro area          7,373.5 um2         7,373.5 um2
+   cells               48,000              to be filled from the run
+   cell area           5,760 um2           to be filled from the run
+   core area           23,453 um2          to be filled from the run
+   outline W x H       188 x 125 um        to be filled from the run
+   utilization         55.9%               to be filled from the run
+   =================== =================== ===========================
+
+The plan's cell area uses an average of 0.12 um2 a cell and is not
+measured. At 188 by 125 um, cells take about 36% of the 16,126 um2 left
+beside the macros. Each band is 42.0 um high, the macro height. With the
+2.16 um halo on each band's inner edge, the middle band is
+125 - 2 x 44.16 = 36.7 um high and 188 um wide, about 6,900 um2. Top band
+macros end at x = 150.64 and bottom band macros at 161.16, which leaves the
+east end of both bands to logic.
+
+10.2 Index cycle
+----------------
+
+Cycle 2 runs from the index ways' outputs through compare and row select to
+the terms address pins in all four banks. The plan puts it at about 960 ps
+of the 1,250 ps period at SS, made up as follows.
+
+.. table:: Index cycle at SS (estimate, typical-only SRAM view)
+
+   ============================================== ========
+   Item                                           ps
+   ============================================== ========
+   SRAM clock to output, 218 ps plus 10% derate    240
+   two 20-bit tag compares                         175
+   way, bypass and row select                      150
+   145 um of wire and five hold buffers            250
+   setup, uncertainty and skew                     145
+   total                                           960
+   slack                                           290
+   ============================================== ========
+
+10.3 Evaluation cycle
+---------------------
+
+Cycle 4 runs from the evaluator's input registers through the forwarding
+multiplexers, a 24-bit price compare and a 20-bit size update per lane, to
+the result registers. The plan puts it at about 700 ps at SS, which leaves
+about 510 ps of the 1,212.5 ps left after setup uncertainty.
+
+10.4 Port budgets
+-----------------
+
+Every data port is registered at the port, so the inside path is an input
+buffer and the wire to the port register. The budgets are as follows, with
+the inside figure taken after setup uncertainty.
+
+.. table:: Port budgets
+
+   ================ ====== ========= ======== ===============
+   Ports            Clock  Period    Outside  Inside
+   ================ ====== ========= ======== ===============
+   ``book_*``       clk    1,250 ps  500 ps   712.5 ps
+   ``gw_*, pub_*``  clk    1,250 ps  650 ps   562.5 ps
+   ``tbase_*``      clk    1,250 ps  625 ps   587.5 ps
+   ``ahb_*``        hclk   2,500 ps  1,000 ps 1,425 ps
+   ``scan_*``       func   1,250 ps  500 ps   712.5 ps
+   every port       shift  10 ns     4 ns     5.7 ns
+   ================ ====== ========= ======== ===============
+
+10.5 Side lane slots
+--------------------
+
+In 24 cycles there are eight rounds and eight side slots. Three starts (one
+every eight cycles) and three expiries (every auction ending by its timer)
+use six. The two left over take starts issued again and bursts from the
+walker.
+
+10.6 Close queue depth
+----------------------
+
+``CLOSE_QUEUE_DEPTH`` is 32 in the plan, and 16 to 48 are accepted. It is set
+after the first synthesis to bring the cell count nearest 48,000. An event
+holds its reservation from cycle 0 to cycle 5 and an expiry from s0 to s4,
+so at most two events and two expiries hold reservations at once, which is
+16 entries. With no fence returning, the book link stalls once queued closes
+and reservations exceed ``CLOSE_QUEUE_DEPTH - 4``. The queue then absorbs
+the closes of this many events that each close a full group of four.
+
+.. table:: Close queue depth
+
+   ======== ================== ============== ==================
+   Depth    Full-group events  Cells (est.)   Utilization change
+   ======== ================== ============== ==================
+   16       4                  3,750          -1.9 points
+   32       8                  7,500          0
+   48       12                 11,250         +1.9 points
+   ======== ================== ============== ==================
+
+The cell figures scale the plan's 7,500 cells at 32 entries, about 234 cells
+an entry, and are estimates.
+
+11 Sign-off plan
+================
+
+The block is signed off when ``signoff`` passes at its one level in both
+modes at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), and the project's own
+scripts pass. ``signoff`` checks the bench on RTL and netlists, coverage,
+mutants, equivalence, clock-domain crossings, setup and hold with extracted
+parasitics and 5% OCV, port budgets, skew at port registers, electrical
+rules, placement, routing, antennas, the grid, static IR drop, DRC and LVS.
+The project's scripts cover the rest, as follows.
+
+.. table:: Project checks
+
+   ========================================== =============================================
+   Check                                      Passes when
+   ========================================== =============================================
+   utilization at the fixed outline           cells and macros take 56% at RTL freeze
+   SLVT share                                 at most 32% of cells
+   scan shift simulation                      a pattern shifts through all eight chains
+   four-state simulation after reset          no control output is unknown
+   skew and insertion delay of both trees     skew fits the index cycle's allowance
+   ========================================== =============================================
+
+The bench goals hold the event interval to 3 cycles, the start interval to 8
+and the decision latency to at most 7. CI runs ``signoff run --only
+lock,design,bench``, ``signoff run --early`` on the placed database, the flow
+through global placement, and a floorplan check of utilization, keep-outs,
+pin sides, macro orientation, chains and routing layers. ``make signoff``
+rebuilds the block from a clean checkout and runs all of these.
+
+The close link and the group stage are model-checked in Murphi by ``make
+model``. The close link model checks fences, tags, timeouts and retires. The
+group stage model checks the schedule of section 4 cycle by cycle, with its
+views, buffers and reissue rule. No sign-off run and no model result is
+recorded yet, so every figure in this document is the plan's and none is
+measured.

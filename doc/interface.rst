@@ -303,8 +303,9 @@ Starts are taken only while a result entry can be reserved.
 Only one close is in flight at a time. After a close transfers, the next
 close waits until ``book_fence_valid`` is seen with the tag of the close in
 flight. A fence with no close in flight, or with another tag, is ignored and
-counted. The book engine must return each fence without waiting for any book
-event or start to be accepted, because the block stops accepting book
+counted. A fence must arrive fewer than 256 closes after its own close,
+because the tag cannot tell it from a later close's. The book engine must
+return each fence without waiting for any book event or start to be accepted, because the block stops accepting book
 events while its close queue is short of room, and that room comes back only
 as fences arrive.
 
@@ -368,7 +369,9 @@ The walker keeps its own tick, which starts at the timebase's bits [15:0]
 when the clear ends. While the timebase is ahead of the walker, the walker
 moves to the next slot and expires, one at a time, every auction listed there
 whose expiry tick equals the walker's tick. An auction whose expiry tick lies
-a lap or more ahead stays listed. An expiry is decided no sooner than four
+a lap or more ahead stays listed. An admitted auction that is not yet listed
+holds the walker, so that an auction with a window of one tick is never
+passed over. An expiry is decided no sooner than four
 cycles after the timebase that makes it due is sampled. A jump of the
 timebase by any number of ticks is walked slot by slot, so no auction is
 missed.
@@ -426,7 +429,8 @@ a write of any value.
    0x004   CONTROL           RW     0x0000_0400  [15:0] fence timeout in cycles, 0 disables it
    0x008   STATUS            RO/W1C 0            [0] fence_timeout, [1] time_backward (both
                                                  sticky, write 1 to clear); [2] clear_busy,
-                                                 [3] fence_waiting (live); [15:8] awaited tag
+                                                 [3] fence_waiting, [4] timed_out (live);
+                                                 [15:8] awaited tag
    0x00C   RETIRE            WO     --           [7:0] tag to retire (section 7.4)
    0x010   OPEN_AUCTIONS     RO     0            [10:0] auctions open
    0x014   WALKER_TICK       RO     0            [15:0] the walker's tick
@@ -447,7 +451,10 @@ a write of any value.
 
 While a close is in flight a counter counts cycles. When it reaches the
 CONTROL timeout, ``fence_timeout`` is set and FENCE_TIMEOUTS counts once.
-The close stays in flight.
+The close stays in flight, and STATUS.timed_out stays 1 until it is
+acknowledged or retired. The host should act on timed_out and the awaited
+tag, not on the sticky bit alone, because a clear of the sticky bit can meet
+a later close's timeout.
 
 7.4 Retire
 ----------
@@ -455,7 +462,11 @@ The close stays in flight.
 A write to RETIRE with tag T acts only when a close with tag T is in flight
 and its fence has timed out. It then stands for the fence: the close's result
 is queued and the next close may go. Otherwise the write is ignored and
-RETIRES_IGNORED counts.
+RETIRES_IGNORED counts. A fence and a retire of the same close in one cycle
+count as the fence, and the retire is ignored. The host retires only a fence
+that it knows to be lost, and a RETIRE write must reach the block fewer than
+256 closes after the close it names. After a retire the book engine must take
+the next close as usual, even while it still allocates the retired one.
 
 8 Parameters
 ============

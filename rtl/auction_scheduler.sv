@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module auction_scheduler #(
-  parameter int CLOSE_QUEUE_DEPTH = 32
+  parameter int CLOSE_QUEUE_DEPTH = 48
 ) (
   // core clock and reset
   input  logic         clk,
@@ -244,6 +244,7 @@ module auction_scheduler #(
   logic             retire_valid;
   logic [7:0]       retire_tag;
   logic             fence_waiting;
+  logic             fence_timed_out;
   logic [7:0]       awaited_tag;
   logic             fence_timeout_pulse;
   logic             fence_ignored_pulse;
@@ -569,6 +570,7 @@ module auction_scheduler #(
     .retire_valid         (retire_valid),
     .retire_tag           (retire_tag),
     .fence_waiting        (fence_waiting),
+    .fence_timed_out      (fence_timed_out),
     .awaited_tag          (awaited_tag),
     .fence_timeout_pulse  (fence_timeout_pulse),
     .fence_ignored_pulse  (fence_ignored_pulse),
@@ -614,6 +616,7 @@ module auction_scheduler #(
     .retire_valid         (retire_valid),
     .retire_tag           (retire_tag),
     .fence_waiting        (fence_waiting),
+    .fence_timed_out      (fence_timed_out),
     .awaited_tag          (awaited_tag),
     .clear_busy           (clear_busy),
     .open_auctions        (open_auctions),

@@ -33,6 +33,7 @@ module close_sequencer (
   input  logic        retire_valid,
   input  logic [7:0]  retire_tag,
   output logic        fence_waiting,
+  output logic        fence_timed_out,
   output logic [7:0]  awaited_tag,
   output logic        fence_timeout_pulse,
   output logic        fence_ignored_pulse,
@@ -171,6 +172,7 @@ module close_sequencer (
   assign acknowledged_auction = book_cls_data[17:8];
 
   assign fence_waiting        = in_flight;
+  assign fence_timed_out      = in_flight & timed_out;
   assign fence_ignored_pulse  = fence_valid & ~fence_match;
   assign retire_ignored_pulse = retire_valid & ~retire_match;
 

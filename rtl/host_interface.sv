@@ -29,6 +29,7 @@ module host_interface (
 
   // status
   input  logic        fence_waiting,
+  input  logic        fence_timed_out,
   input  logic [7:0]  awaited_tag,
   input  logic        clear_busy,
   input  logic [10:0] open_auctions,
@@ -378,8 +379,8 @@ module host_interface (
     case (bundle_address)
       ID_WORD:      read_value = BLOCK_ID;
       CONTROL_WORD: read_value = {16'd0, fence_timeout_cycles};
-      STATUS_WORD:  read_value = {16'd0, awaited_tag, 4'd0, fence_waiting, clear_busy, time_backward_flag,
-                                  fence_timeout_flag};
+      STATUS_WORD:  read_value = {16'd0, awaited_tag, 3'd0, fence_timed_out, fence_waiting, clear_busy,
+                                  time_backward_flag, fence_timeout_flag};
       OPEN_WORD:    read_value = {21'd0, open_auctions};
       WALKER_WORD:  read_value = {16'd0, walker_tick};
       default: begin

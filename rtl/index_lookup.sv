@@ -72,6 +72,7 @@ module index_lookup #(
   logic [1:0]                          drain;
   logic [1:0]                          pop;
   logic                                side_previous;
+  logic                                event_previous;
   logic [7:0]                          key_set;
   logic [19:0]                         key_tag;
   logic                                side_select;
@@ -151,11 +152,10 @@ module index_lookup #(
       end
     end
 
-    // buffer never overflows; a full buffer can take a push on the edge that
-    // retires its head
+    // buffer never overflows
     always_ff @(posedge clk) begin
       if (!reset)
-        assert (!(push_new[w] && !pop[w] && (count[w] == CW'(BUFFER_DEPTH))));
+        assert (!(push_new[w] && (count[w] == CW'(BUFFER_DEPTH))));
     end
 
     // memory port: side read, event read, buffer write by phase
@@ -195,16 +195,23 @@ module index_lookup #(
     assign way_hit[w] = way_data[w][0] && (way_data[w][20:1] == key_tag);
   end
 
-  // a side operation issues only if both buffers can take its write
+  // A side operation issues only if both buffers can take its own write and
+  // those of the side operation and the event still ahead of it. The event's
+  // write is counted although a drain follows in its phase 2, because a write
+  // into an empty buffer lands only in the next round.
   always_ff @(posedge clk) begin
-    if (reset)
-      side_previous <= 1'b0;
-    else if (phase == 2'd0)
-      side_previous <= side_read;
+    if (reset) begin
+      side_previous  <= 1'b0;
+      event_previous <= 1'b0;
+    end else begin
+      if (phase == 2'd0)
+        side_previous <= side_read;
+      event_previous <= event_select;
+    end
   end
 
-  assign side_room = (32'(count[0]) + 32'(side_previous) + 1 <= BUFFER_DEPTH)
-                  && (32'(count[1]) + 32'(side_previous) + 1 <= BUFFER_DEPTH);
+  assign side_room = (32'(count[0]) + 32'(side_previous) + 32'(event_previous) + 1 <= BUFFER_DEPTH)
+                  && (32'(count[1]) + 32'(side_previous) + 32'(event_previous) + 1 <= BUFFER_DEPTH);
 
   // ---------------------------------------------------------------------------
   // Lookup

@@ -105,6 +105,7 @@ module side_lane (
   logic              allocate;
   logic [3:0][7:0]   lowest_row;
   logic [3:0]        has_free;
+  logic [3:0]        fresh_free;
   logic [3:0]        map_clk;
   logic [3:0]        map_enable;
   logic              held_release;
@@ -365,13 +366,18 @@ module side_lane (
       if (reset) begin
         lowest_row[b] <= 8'd0;
         has_free[b]   <= 1'b1;
+        fresh_free[b] <= 1'b0;
       end else begin
         lowest_row[b] <= {group, row_in_group};
         has_free[b]   <= (group_free != 16'd0);
+        fresh_free[b] <= map_enable[b] && map_value;
       end
     end
   end
 
-  assign bank_has_free = has_free;
+  // A row released at the last edge is in the map but not yet in has_free.
+  // The start's computation counts it, so that a start whose row came free
+  // after its allocation is issued again rather than refused.
+  assign bank_has_free = has_free | fresh_free;
 
 endmodule

@@ -162,3 +162,10 @@ FORCE:
 .PHONY: model
 model:
 	$(MAKE) -C model/murphi model
+
+# ---------------------------------------------------------------------------
+# Planned size, held by the project's own script
+# ---------------------------------------------------------------------------
+.PHONY: check-cells
+check-cells: $(OUT)/synth.v
+	python3 scripts/check_cells.py $(OUT)/synth.v

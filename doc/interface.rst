@@ -471,14 +471,16 @@ the next close as usual, even while it still allocates the retired one.
 8 Parameters
 ============
 
-The block has one parameter.
+The block has one parameter. Its value of 48 was set from the first
+synthesis, within the accepted range, to bring the cell count nearest the
+planned 48,000. The hardened block uses that value.
 
 .. table:: Parameters
 
    =================== ======= ========= =====================================
    Name                Default Range     Meaning
    =================== ======= ========= =====================================
-   CLOSE_QUEUE_DEPTH   32      16 to 48  close queue entries
+   CLOSE_QUEUE_DEPTH   48      16 to 48  close queue entries
    =================== ======= ========= =====================================
 
 9 Resets

@@ -1152,6 +1152,10 @@ package auction_model_pkg;
             fail($sformatf("STATUS 0x%08h: clear_busy %0d, expected %0d", value, value[2], clear_busy));
           if (value[3] != in_flight_valid)
             fail($sformatf("STATUS 0x%08h: fence_waiting %0d, expected %0d", value, value[3], in_flight_valid));
+          if (value[4] && !(in_flight_valid && in_flight.timeout_state != 0))
+            fail($sformatf("STATUS 0x%08h: timed_out set, expected clear", value));
+          if (!value[4] && in_flight_valid && in_flight.timeout_state == 2)
+            fail($sformatf("STATUS 0x%08h: timed_out clear, expected set", value));
           if (in_flight_valid && value[15:8] != in_flight.tag)
             fail($sformatf("STATUS 0x%08h: awaited tag %0d, expected %0d", value, value[15:8], in_flight.tag));
         end

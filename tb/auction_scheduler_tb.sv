@@ -2180,13 +2180,13 @@ module auction_scheduler_tb;
     fence_delay_max = 2;
     v = tbase_value;
 
-    // twelve series of four members; the last four run to their expiry
-    for (int i = 0; i < 12; i++)
+    // sixteen series of four members; the last four run to their expiry
+    for (int i = 0; i < 16; i++)
       for (int j = 0; j < 4; j++)
-        void'(offer_start(make_start(pool[i], 0, 24'(1000 + 10 * j), 20'(10 + j + 4 * i), 8'((i < 8 ? 200 : 40) + j))));
+        void'(offer_start(make_start(pool[i], 0, 24'(1000 + 10 * j), 20'(10 + j + 4 * i), 8'((i < 12 ? 200 : 40) + j))));
     wait_starts_done();
     drain("backpressure setup");
-    for (int i = 0; i < 12; i++)
+    for (int i = 0; i < 16; i++)
       if (members_of(pool[i]) != 4)
         bench_fail("backpressure: setup series not full");
 
@@ -2194,7 +2194,7 @@ module auction_scheduler_tb;
     fence_mode = FENCE_HOLD;
     closes = closes_taken;
     events = events_taken;
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < 12; i++)
       void'(offer_event(make_quote(pool[i], 24'd0, 24'd1030)));
     for (int i = 0; i < 16; i++)
       void'(offer_event(make_quote(pool[20 + i], 24'd5, 24'd9000)));
@@ -2212,8 +2212,8 @@ module auction_scheduler_tb;
     // fences return while the event link is stalled
     release_fences();
     drain("held fences");
-    expect_closes(closes, 48, "closes after the held fences");
-    if (events_taken - events != 24)
+    expect_closes(closes, 64, "closes after the held fences");
+    if (events_taken - events != 28)
       bench_fail("backpressure: events lost");
 
     // a publisher that stops: the result queue fills and stops starts and closes

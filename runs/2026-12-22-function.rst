@@ -102,3 +102,23 @@ Each check of the project's own was seen to fail once on a bad input:
 Coverage was started once while the bench was being changed, and its run
 failed on a half-edited bench, so no coverage figure stands yet. Gate-level
 simulation, equivalence and every layout check wait for a routed design.
+
+7 Known weaknesses
+==================
+
+These were found by reading the design or by its own smoke tests, and stand
+open:
+
+- The cancellation of a waiting expiry (interface specification, section
+  6.6) is in the RTL, but no testbench run forces it deterministically, and
+  a scratch copy of the RTL without it also passed the smoke tests that were
+  tried.
+- ``ahb_hreadyout`` and ``ahb_hresp`` follow ``ahb_hresetn`` through logic,
+  not straight from a register, against the plan's rule that every output
+  is registered at the port.
+- ``ahb_hwdata[31:16]`` and ``ahb_htrans[0]`` are not read, because no
+  register has fields above bit 15 and SEQ is served as NONSEQ. The plan
+  says that every input bit is used or checked, and the final netlist's
+  structure check will list them as unread inputs.
+- The walker advances at most one slot every two cycles, so a timebase that
+  ticks faster than about one tick in seven cycles makes expiries lag.

@@ -77,6 +77,11 @@ package auction_model_pkg;
   localparam int LATENCY_CYCLES = 6;
   localparam int EXPIRY_DELAY   = 4;
 
+  // An expiry is found due no sooner than EXPIRY_DELAY cycles after its
+  // timebase sample and is issued at least two cycles later, so an event
+  // taken before this many cycles have passed always acts first.
+  localparam int EXPIRY_ISSUE   = EXPIRY_DELAY + 2;
+
   // ---------------------------------------------------------------------------
   // Message builders
   // ---------------------------------------------------------------------------
@@ -189,6 +194,7 @@ package auction_model_pkg;
     bit [7:0]    tag;
     longint      sent_edge;
     int          timeout_state;
+    longint      timeout_edge;
 
     function string describe();
       return $sformatf("%s reason %s remaining %0d", auction.name(), reason_name(reason), remaining);
@@ -428,7 +434,7 @@ package auction_model_pkg;
           if (!a.expiry_scheduled && a.tick_hi <= walker) begin
             a.expiry_scheduled = 1;
             expiry_pending.push_back(a);
-            expiry_pending_edge.push_back(now + EXPIRY_DELAY);
+            expiry_pending_edge.push_back(now + EXPIRY_ISSUE);
           end
         end
       end
@@ -453,7 +459,9 @@ package auction_model_pkg;
         end
       if (due.size() == 0)
         return;
-      due.sort() with (item.tick_hi);
+
+      // equal ticks expire in start order
+      due.sort() with (item.tick_hi * 64'h10_0000 + item.serial);
       foreach (due[i])
         if (due[i].open)
           expire(due[i]);
@@ -479,10 +487,19 @@ package auction_model_pkg;
         return;
       for (int i = 0; i <= index; i++) begin
         close_item c;
+        bit        younger_due;
+        younger_due = 0;
+        for (int j = i + 1; j < s.members.size(); j++)
+          if (s.members[j].tick_lo <= walker)
+            younger_due = 1;
         c = new();
         c.auction = s.members[i];
         c.reason = (i == index) ? CLOSE_EXPIRED : CLOSE_SWEPT;
-        c.has_alt = 0;
+
+        // The order in which the walker takes members due in one slot is
+        // not specified, so a member due with a younger one may be swept.
+        c.has_alt = (i == index) ? younger_due : s.members[i].tick_lo <= walker;
+        c.alt_reason = (i == index) ? CLOSE_SWEPT : CLOSE_EXPIRED;
         c.remaining = s.members[i].remaining;
         c.from_event = 0;
         c.op_edge = now;
@@ -491,6 +508,12 @@ package auction_model_pkg;
         s.expiry_closes.push_back(c);
         expiry_outstanding++;
         close_auction(s.members[i]);
+        s.closed_bank.push_back(s.members[i].bank);
+        s.closed_edge.push_back(now);
+      end
+      while (s.closed_edge.size() > 8) begin
+        void'(s.closed_bank.pop_front());
+        void'(s.closed_edge.pop_front());
       end
       for (int i = 0; i <= index; i++)
         void'(s.members.pop_front());
@@ -844,7 +867,7 @@ package auction_model_pkg;
       if (a.tick_hi <= walker) begin
         a.expiry_scheduled = 1;
         expiry_pending.push_back(a);
-        expiry_pending_edge.push_back(edge_result + EXPIRY_DELAY);
+        expiry_pending_edge.push_back(edge_result + EXPIRY_ISSUE);
       end
       row_state[bank][row] = ROW_BUSY;
       s.members.push_back(a);
@@ -971,13 +994,17 @@ package auction_model_pkg;
           found.first = 0;
           found.remaining = 0;
         end
-      end else if (found.has_alt && reason == found.alt_reason && reason != found.reason)
+      end else if (found.has_alt && reason == found.alt_reason && reason != found.reason) begin
+        // the expiry of the race acted first, so the close is not the event's
         stat_race_alt++;
+        found.from_event = 0;
+      end
 
       found.reason = reason;
       found.tag = data[7:0];
       found.sent_edge = edge_close;
       found.timeout_state = 0;
+      found.timeout_edge = -1;
       in_flight = found;
       in_flight_valid = 1;
       stat_closes[reason]++;
@@ -1084,8 +1111,10 @@ package auction_model_pkg;
         return;
       waited = now - in_flight.sent_edge;
       if (in_flight.timeout_state < 2 && waited >= longint'(control) + TIMEOUT_MARGIN) begin
-        if (in_flight.timeout_state == 0)
+        if (in_flight.timeout_state == 0) begin
           count_hi[CNT_FENCE_TIMEOUTS]++;
+          in_flight.timeout_edge = now;
+        end
         count_lo[CNT_FENCE_TIMEOUTS]++;
         in_flight.timeout_state = 2;
         timeout_must = 1;
@@ -1093,6 +1122,7 @@ package auction_model_pkg;
       end else if (in_flight.timeout_state == 0 && waited >= longint'(control) - TIMEOUT_MARGIN) begin
         count_hi[CNT_FENCE_TIMEOUTS]++;
         in_flight.timeout_state = 1;
+        in_flight.timeout_edge = now;
         timeout_may = 1;
       end
     endfunction
@@ -1132,8 +1162,12 @@ package auction_model_pkg;
       return 0;
     endfunction
 
-    // Compares a register read at a quiet point with the model.
-    function void check_register(bit [9:0] address, bit [31:0] value, bit clear_busy);
+    // Compares a register read at a quiet point with the model. A read
+    // issued at a known edge may see a timeout that fired after it as not yet
+    // fired.
+    function void check_register(bit [9:0] address, bit [31:0] value, bit clear_busy, longint issued = -1);
+      bit recent;
+      recent = issued >= 0 && in_flight_valid && in_flight.sent_edge + longint'(control) + TIMEOUT_MARGIN > issued;
       case (address)
         REG_ID:
           if (value != ID_VALUE)
@@ -1144,7 +1178,7 @@ package auction_model_pkg;
         REG_STATUS: begin
           if (value[0] && !timeout_may)
             fail($sformatf("STATUS 0x%08h: fence_timeout set, expected clear", value));
-          if (!value[0] && timeout_must)
+          if (!value[0] && timeout_must && !recent)
             fail($sformatf("STATUS 0x%08h: fence_timeout clear, expected set", value));
           if (value[1] != time_backward && !(time_backward_may && value[1]))
             fail($sformatf("STATUS 0x%08h: time_backward %0d, expected %0d", value, value[1], time_backward));
@@ -1154,8 +1188,9 @@ package auction_model_pkg;
             fail($sformatf("STATUS 0x%08h: fence_waiting %0d, expected %0d", value, value[3], in_flight_valid));
           if (value[4] && !(in_flight_valid && in_flight.timeout_state != 0))
             fail($sformatf("STATUS 0x%08h: timed_out set, expected clear", value));
-          if (!value[4] && in_flight_valid && in_flight.timeout_state == 2)
-            fail($sformatf("STATUS 0x%08h: timed_out clear, expected set", value));
+          if (!value[4] && in_flight_valid && in_flight.timeout_state == 2 && !recent)
+            fail($sformatf("STATUS 0x%08h: timed_out clear with the close of tag %0d in flight for %0d cycles",
+                           value, in_flight.tag, now - in_flight.sent_edge));
           if (in_flight_valid && value[15:8] != in_flight.tag)
             fail($sformatf("STATUS 0x%08h: awaited tag %0d, expected %0d", value, value[15:8], in_flight.tag));
         end
@@ -1178,14 +1213,16 @@ package auction_model_pkg;
       endcase
     endfunction
 
-    // Applies a completed register write at a quiet point.
-    function void register_write(bit [9:0] address, bit [31:0] value);
+    // Applies a completed register write. A timeout of the close in flight
+    // that fired while the write was crossing may land after the clear.
+    function void register_write(bit [9:0] address, bit [31:0] value, longint issued = -1);
       if (address == REG_CONTROL)
         control = value[15:0];
       else if (address == REG_STATUS) begin
         if (value[0]) begin
           timeout_must = 0;
-          timeout_may = 0;
+          timeout_may = issued >= 0 && in_flight_valid && in_flight.timeout_state != 0 &&
+                        in_flight.timeout_edge + 2 * TIMEOUT_MARGIN >= issued;
         end
         if (value[1]) begin
           time_backward = 0;

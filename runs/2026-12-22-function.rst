@@ -49,18 +49,18 @@ workload seeds fell from 4 to 3 entries, and no seed fails.
 3 Mutants
 =========
 
-``--only mutants`` at commit 89e427d passed both bars. Five mutants survive,
-each still in need of a better test:
+``--only mutants`` at commit 89e427d passed both bars with five survivors.
+The second bench round of the next commit added, among other scenarios, a
+slot that lists 1,024 auctions and unlinks from the middle of bank-0 lists,
+which catch two of them. Three mutants survive and still need better tests:
 
 .. table:: Surviving mutants
 
    ===================================================== =====================================================
    Mutant                                                What it needs
    ===================================================== =====================================================
-   wheel word bit 30 (count bit 10) stuck at 0           a slot that lists 1,024 auctions and then expires them
    evaluator side_view_row condition inverted (two)      a side operation on a series with members in several
                                                          banks right after another operation on it
-   u_context_bank0_a address bit stuck at 0              unlinks from the middle of a list at high bank-0 rows
    evaluator event_stage3 load of event_price_q inverted events of different prices in adjacent rounds on
                                                          different series
    ===================================================== =====================================================

@@ -124,6 +124,10 @@ module auction_scheduler_tb;
   localparam int READY_LOW    = 2;
   localparam int READY_MANUAL = 3;
 
+  // close queue entries, the parameter's default (interface specification,
+  // section 8), used only to report refusals that room does not explain
+  localparam int CLOSE_QUEUE_ENTRIES = 48;
+
   localparam int FENCE_AUTO   = 0;
   localparam int FENCE_HOLD   = 1;
   localparam int FENCE_MANUAL = 2;
@@ -132,10 +136,16 @@ module auction_scheduler_tb;
   localparam int MIX_NO_CLOSE = 1;
   localparam int MIX_HEAVY    = 2;
 
+  // event flags: a race lets either the event or the expiry close the
+  // auction, a hold only keeps the model from expiring it first
+  localparam int EVENT_PLAIN = 0;
+  localparam int EVENT_RACE  = 1;
+  localparam int EVENT_HOLD  = 2;
+
   typedef struct {
     bit [127:0] data;
     longint     offer_edge;
-    bit         race;
+    int         race;
     int         id;
   } event_request_t;
 
@@ -156,7 +166,7 @@ module auction_scheduler_tb;
   // offered items
   bit             event_busy;
   bit [127:0]     event_data;
-  bit             event_race;
+  int             event_race;
   int             event_id;
   longint         event_since;
   bit             start_busy;
@@ -195,6 +205,13 @@ module auction_scheduler_tb;
   longint         result_low_edge;
   int             drop_fences;
 
+  // late duplicates: the fence of one close is sent again as later closes go
+  longint         echo_source;
+  int             echo_offsets[$];
+  longint         echo_close[$];
+  bit [7:0]       echo_tag[$];
+  int             echoes_sent;
+
   // timebase
   bit             tbase_auto;
   int             tbase_period;
@@ -229,6 +246,11 @@ module auction_scheduler_tb;
   longint         measure_first_start;
   longint         measure_last_start;
   longint         measure_starts;
+  longint         measure_cycles;
+  longint         measure_link_busy;
+  longint         measure_closes;
+  longint         measure_queue_max;
+  longint         event_unexplained;
 
   // per-run counters of the bench
   longint         events_taken;
@@ -477,6 +499,8 @@ module auction_scheduler_tb;
     fences.delete();
     held_fences.delete();
     injected_fences.delete();
+    echo_close.delete();
+    echo_tag.delete();
     last_close_waiting = 0;
     last_result_waiting = 0;
     phase_known = 0;
@@ -607,6 +631,18 @@ module auction_scheduler_tb;
       if (close_xfer) begin
         closes_taken++;
         model.close_sent(book_cls_data, cycle);
+        if (closes_taken == echo_source)
+          foreach (echo_offsets[i]) begin
+            echo_close.push_back(closes_taken + echo_offsets[i]);
+            echo_tag.push_back(book_cls_data[7:0]);
+          end
+        for (int i = echo_close.size() - 1; i >= 0; i--)
+          if (echo_close[i] == closes_taken) begin
+            injected_fences.push_front('{due: cycle + 1, tag: echo_tag[i]});
+            echo_close.delete(i);
+            echo_tag.delete(i);
+            echoes_sent++;
+          end
         if (fence_mode == FENCE_AUTO) begin
           if (drop_fences > 0)
             drop_fences--;
@@ -622,8 +658,15 @@ module auction_scheduler_tb;
       if (event_xfer) begin
         events_taken++;
         note_taken(event_data[29:2]);
-        model.book_event(event_data, cycle, event_race);
-        if (event_race)
+        begin
+          int queued;
+          queued = model.event_queue.size();
+          model.book_event(event_data, cycle, event_race == EVENT_RACE);
+          if (trace)
+            $display("trace cycle %0d: event kind %0d series 0x%07h taken, %0d closes", cycle, event_data[1:0],
+                     event_data[29:2], model.event_queue.size() - queued);
+        end
+        if (event_race != EVENT_PLAIN)
           model.series_map[event_data[29:2]].race_hold = 0;
         if (event_id >= 0)
           event_taken_edge[event_id] = cycle;
@@ -654,10 +697,35 @@ module auction_scheduler_tb;
       model.track_starts(tbase_time);
       model.update_timeout();
     end
+    if (measuring) begin
+      measure_cycles++;
+      if (book_cls_valid || model.in_flight_valid)
+        measure_link_busy++;
+      if (close_xfer)
+        measure_closes++;
+      if (model.event_queue.size() + model.expiry_outstanding > measure_queue_max)
+        measure_queue_max = model.event_queue.size() + model.expiry_outstanding;
+    end
     if (measuring && gw_start_valid && !gw_start_ready)
       start_stalled++;
-    if (measuring && book_evt_valid && !book_evt_ready && phase_known && (cycle - phase_ref) % 3 == 0)
+    if (measuring && book_evt_valid && !book_evt_ready && phase_known && (cycle - phase_ref) % 3 == 0) begin
+      int waiting;
       event_stalled++;
+
+      // Closes decided but not sent bound the queue's entries from above;
+      // add the reservations of two events and two expiries.
+      waiting = model.event_queue.size() + model.expiry_outstanding;
+      if (waiting + 16 <= CLOSE_QUEUE_ENTRIES - 4)
+        event_unexplained++;
+      if (trace)
+        $display("trace cycle %0d: event refused with %0d closes waiting, close in flight %0d, %0d expiries pending",
+                 cycle, waiting, model.in_flight_valid, model.expiry_pending.size());
+    end
+    if (trace_ports && cycle >= trace_from && cycle <= trace_to)
+      $display("ports %0d ph%0d: evt %0d%0d %032h | start %0d%0d %024h | cls %0d%0d %016h | fence %0d %02h | res %0d%0d %016h | tb %0d",
+               cycle, phase_known ? (cycle - phase_ref) % 3 : 9, book_evt_valid, book_evt_ready, book_evt_data,
+               gw_start_valid, gw_start_ready, gw_start_data, book_cls_valid, book_cls_ready, book_cls_data,
+               book_fence_valid, book_fence_tag, pub_res_valid, pub_res_ready, pub_res_data, tbase_time);
     event_ready_low_run = book_evt_ready ? 0 : event_ready_low_run + 1;
     start_ready_low_run = gw_start_ready ? 0 : start_ready_low_run + 1;
 
@@ -675,7 +743,7 @@ module auction_scheduler_tb;
         if (pick_random_event(data)) begin
           event_busy = 1;
           event_data = data;
-          event_race = 0;
+          event_race = EVENT_PLAIN;
           event_id = -1;
         end else if (measuring)
           event_starved++;
@@ -814,6 +882,9 @@ module auction_scheduler_tb;
   int            fabric_reset_request;
   int            fabric_reset_at_wait;
   bit            trace;
+  bit            trace_ports;
+  longint        trace_from;
+  longint        trace_to;
 
   function automatic void ahb_respond(ahb_request_t request, bit error, bit aborted, bit [31:0] rdata, int waits,
                                       longint address_at);
@@ -996,21 +1067,26 @@ module auction_scheduler_tb;
     model.check_register(address, value, 0);
   endtask
 
-  // Retires a tag; results are held back meanwhile so that the model learns
-  // of the retire before the result of the retired close can appear.
+  // Retires a tag. Results and closes are held back meanwhile, so that the
+  // model learns of the retire before the retired close's result or the next
+  // close can appear.
   task automatic retire(bit [7:0] tag, output bit acted);
     ahb_response_t response;
-    int            saved_mode;
+    int            saved_results;
+    int            saved_closes;
     longint        issued;
-    saved_mode = result_ready_mode;
+    saved_results = result_ready_mode;
+    saved_closes = close_ready_mode;
     result_ready_mode = READY_LOW;
+    close_ready_mode = READY_LOW;
     wait_cycles(2);
     issued = cycle;
     ahb_transfer(1, REG_RETIRE, {24'h0, tag}, 3'd2, 2'b10, response);
     if (response.error || response.aborted)
       bench_fail("RETIRE write ended with ERROR");
     acted = model.retire(tag, issued, cycle);
-    result_ready_mode = saved_mode;
+    result_ready_mode = saved_results;
+    close_ready_mode = saved_closes;
   endtask
 
   // the walker walks toward the timebase at its own pace
@@ -1037,7 +1113,7 @@ module auction_scheduler_tb;
     check_walker();
   endtask
 
-  function automatic int offer_event(bit [127:0] data, longint offer_edge = 0, bit race = 0);
+  function automatic int offer_event(bit [127:0] data, longint offer_edge = 0, int race = EVENT_PLAIN);
     event_request_t request;
     request.data = data;
     request.offer_edge = offer_edge;
@@ -1204,6 +1280,15 @@ module auction_scheduler_tb;
     measuring = 1;
     measure_events = 0;
     measure_starts = 0;
+    measure_cycles = 0;
+    measure_link_busy = 0;
+    measure_closes = 0;
+    measure_queue_max = 0;
+    event_unexplained = 0;
+    event_stalled = 0;
+    event_starved = 0;
+    start_stalled = 0;
+    start_starved = 0;
   endfunction
 
   function automatic real event_interval();
@@ -1408,6 +1493,76 @@ module auction_scheduler_tb;
       bench_fail("expiry load: an auction ended other than by its own expiry");
     if (model.stat_closes[CLOSE_EXPIRED] < 600)
       bench_fail($sformatf("expiry load: only %0d expiries", model.stat_closes[CLOSE_EXPIRED]));
+    three_bank_list();
+  endtask
+
+  // One slot lists 140 series of three auctions, in banks 0 to 2 and up to
+  // their high rows. Auctions are unlinked from the head, the tail and the
+  // middle of the list, among them ones whose two neighbours lie in one bank
+  // at a high row, more are appended, and the walker then takes the list.
+  task automatic three_bank_list();
+    bit [27:0] chain[140];
+    bit [27:0] extra[$];
+    int        used[256];
+    longint    t0;
+    int        closes;
+
+    quiet_links();
+    expire_everything("count_before the three-bank list");
+    wait_cycles(ROW_MARGIN + 40);
+    t0 = tbase_value;
+    foreach (used[i])
+      used[i] = 0;
+    for (int k = 0; k < 140; k++) begin
+      do chain[k] = fresh_series(8'($urandom)); while (used[series_set(chain[k])] != 0);
+      used[series_set(chain[k])]++;
+      for (int j = 0; j < 3; j++)
+        void'(offer_start(make_start(chain[k], 0, j == 2 ? 24'd900 : 24'd1000, 20'(1 + 3 * k + j), 8'd200)));
+    end
+    wait_starts_done();
+    drain("three-bank list");
+    for (int k = 0; k < 140; k++)
+      for (int j = 0; j < 3; j++)
+        if (members_of(chain[k]) != 3 || member(chain[k], j).bank != j || member(chain[k], j).row != k)
+          bench_fail($sformatf("three-bank list: series %0d member %0d not in row %0d.%0d", k, j, j, k));
+
+    // the two older members of a series close, so that the youngest member
+    // of the series count_before becomes the neighbour of the youngest of this one
+    closes = closes_taken;
+    foreach (chain[k])
+      if (k == 0 || k == 60 || k == 129 || k == 131 || k == 133 || k == 137)
+        void'(offer_event(make_quote(chain[k], 24'd0, 24'd950)));
+      else if (k == 100 || k == 139)
+        void'(offer_event(make_quote(chain[k], 24'd0, 24'd1)));
+      else if (k == 110 || k == 135)
+        void'(offer_event(make_response(chain[k], 1, 24'd950, 20'd1000)));
+    drain("three-bank unlinks");
+    if (closes_taken - closes != 6 * 2 + 2 * 3 + 2)
+      bench_fail($sformatf("three-bank list: %0d closes from the unlinks, expected 20", closes_taken - closes));
+
+    // appends behind the tail and into rows freed in the middle
+    wait_cycles(ROW_MARGIN + 10);
+    for (int i = 0; i < 12; i++) begin
+      bit [27:0] number;
+      do number = fresh_series(8'($urandom)); while (used[series_set(number)] != 0);
+      used[series_set(number)]++;
+      extra.push_back(number);
+      void'(offer_start(make_start(number, 0, 24'd1000, 20'(600 + i), 8'd200)));
+    end
+    wait_starts_done();
+    drain("three-bank appends");
+
+    // the walker takes the whole list
+    set_tbase(t0 + 200);
+    drain("three-bank expiries", 6000);
+    foreach (chain[k])
+      if (members_of(chain[k]) != 0)
+        bench_fail($sformatf("three-bank list: series %0d not expired", k));
+    foreach (extra[i])
+      if (members_of(extra[i]) != 0)
+        bench_fail($sformatf("three-bank list: appended auction %0d not expired", i));
+    if (closes_taken - closes != 432)
+      bench_fail($sformatf("three-bank list: %0d closes, expected 432", closes_taken - closes));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1587,12 +1742,288 @@ module auction_scheduler_tb;
                         (i % 2 ? make_quote(pool[20 + i], 24'd1000, 24'd0) : make_quote(pool[20 + i], 24'd0, 24'd1000))));
     drain("burst");
     expect_closes(closes, 6, "burst on six series");
+
+    // events of different prices in consecutive rounds on different series:
+    // each event would cross its auction at the price of the event before it
+    begin
+      bit [27:0] buyers[4];
+      bit [27:0] sellers[4];
+      for (int i = 0; i < 4; i++) begin
+        buyers[i] = pool[26 + i];
+        sellers[i] = pool[30 + i];
+        open_auction(buyers[i], 0, 1000, 100, 200);
+        open_auction(sellers[i], 1, 1000, 100, 200);
+      end
+      drain("price setup");
+      closes = closes_taken;
+      for (int i = 0; i < 32; i++) begin
+        bit [127:0] data;
+        int         n;
+        n = (i / 2) % 4;
+        case (i % 4)
+          0: data = make_response(buyers[n], 1, 24'd1001, 20'd200);
+          1: data = make_response(sellers[n], 0, 24'd999, 20'd200);
+          2: data = make_quote(buyers[n], 24'd999, 24'd1001);
+          default: data = make_quote(sellers[n], 24'd999, 24'd1001);
+        endcase
+        void'(offer_event(data, i % 7 == 6 ? cycle + 3 * urange(1, 3) : 0));
+      end
+      drain("prices that cross nothing");
+      expect_closes(closes, 0, "events that cross nothing at their own prices");
+
+      // each crosses at its own price, and would not at the one before
+      for (int i = 0; i < 8; i++)
+        void'(offer_event(i % 2 == 0 ? make_response(buyers[i / 2], 1, 24'd1000, 20'd200) :
+                                       make_quote(sellers[i / 2], 24'd1000, 24'd1001)));
+      drain("prices that cross");
+      expect_closes(closes, 8, "events that cross at their own prices");
+    end
     print_latency = 1;
   endtask
 
   // ---------------------------------------------------------------------------
   // Run: series_mix
   // ---------------------------------------------------------------------------
+
+  // Closes every open member of a series with a quote whose ask crosses any
+  // buy auction and whose bid crosses any sell auction.
+  task automatic close_series(bit [27:0] number);
+    longint taken;
+    if (members_of(number) != 0) begin
+      send_event(make_quote(number, 24'hFFFFFF, 24'd1), taken);
+      drain("series closed");
+    end
+  endtask
+
+  // A response fills one member of a series partly, and the expiry of a
+  // member is issued in the next round or the one after: the expiry's closes
+  // carry the sizes that the response left. The timebase that makes the
+  // member due is sampled at the given offset from the event's edge. Spacer
+  // auctions in bank 0 put the members of the series in different rows.
+  task automatic fill_then_expiry(bit [27:0] v, int count, int filled, int target, int offset, int spacers = 0);
+    bit [27:0] spacer[$];
+    longint    t0;
+    longint    at;
+    longint    taken;
+    int        closes;
+    int        id;
+    t0 = tbase_value;
+    for (int i = 0; i < spacers; i++) begin
+      bit [27:0] number;
+      do number = fresh_series(8'($urandom)); while (number == v || model.sets_taken(number) >= 2);
+      spacer.push_back(number);
+      open_auction(number, 1, 5000, 3, 60);
+    end
+    for (int i = 0; i < count; i++)
+      open_auction(v, 0, i < filled ? 900 : 1000, 60 - 10 * i, i == target ? 40 : 44 + i);
+    set_tbase(t0 + 39);
+    drain("fill and expiry setup");
+    closes = closes_taken;
+    at = next_phase0(cycle + 12);
+    id = offer_event(make_response(v, 1, 24'd950, 20'd7), at);
+    wait_edge(at + offset - 1);
+    tbase_value = t0 + 40;
+    tbase_time = tbase_value;
+    wait_event(id, taken);
+    if (taken != at)
+      bench_fail($sformatf("fill and expiry: event taken at cycle %0d, expected %0d", taken, at));
+    drain("fill and expiry");
+    expect_closes(closes, target + 1, "expiry after a partial fill");
+    close_series(v);
+    foreach (spacer[i])
+      close_series(spacer[i]);
+  endtask
+
+  // An expiry of the one remaining member of a series, in bank 3 at row 1,
+  // issued in the round after a response fills the member of another series
+  // at row 0 of bank 3 partly: the expiry must carry its own terms, not the
+  // ones that the response has just written.
+  task automatic lone_member_expiry(int offset);
+    bit [27:0] x;
+    bit [27:0] y;
+    longint    t0;
+    longint    at;
+    longint    taken;
+    int        id;
+
+    if (offset == -5)
+      expire_everything("count_before the lone member");
+    wait_cycles(ROW_MARGIN + 10);
+    t0 = tbase_value;
+    do y = fresh_series(8'($urandom)); while (model.sets_taken(y) >= 2);
+    do x = fresh_series(8'($urandom)); while (x == y || model.sets_taken(x) >= 2);
+    for (int i = 0; i < 4; i++)
+      open_auction(y, 0, i == 3 ? 1000 : 900, 50 + i, 200);
+    for (int i = 0; i < 4; i++)
+      open_auction(x, 1, i == 2 ? 1000 : 3000, 70 + i, i == 3 ? 40 : 200);
+    if (member(y, 3).bank != 3 || member(y, 3).row != 0 || member(x, 3).bank != 3 || member(x, 3).row != 1)
+      bench_fail("lone member: auctions not in rows 3.0 and 3.1");
+
+    // the three older members of one series close, by a quote on the third
+    send_event(make_quote(x, 24'd1500, 24'd0), taken);
+    set_tbase(t0 + 39);
+    drain("lone member setup");
+    at = next_phase0(cycle + 12);
+    id = offer_event(make_response(y, 1, 24'd950, 20'd9), at);
+    wait_edge(at + offset - 1);
+    tbase_value = t0 + 40;
+    tbase_time = tbase_value;
+    wait_event(id, taken);
+    drain("lone member");
+    if (trace)
+      $display("trace cycle %0d: lone member offset %0d: event at %0d, expiry close at %0d", cycle, offset, taken,
+               model.last_close_edge);
+    if (members_of(x) != 0)
+      bench_fail("lone member: the expiry did not close the auction");
+    close_series(y);
+  endtask
+
+  // The members of a series expire one after another in consecutive side
+  // slots, each right after the expiry of the one count_before it. Spacer series
+  // put the members in different rows of their banks first.
+  task automatic consecutive_expiries(int layout);
+    bit [27:0] spacer[$];
+    bit [27:0] x;
+    longint    t0;
+    int        closes;
+
+    wait_cycles(ROW_MARGIN + 10);
+    t0 = tbase_value;
+    for (int i = 0; i < 3; i++) begin
+      bit [27:0] number;
+      do number = fresh_series(8'($urandom)); while (model.sets_taken(number) >= 2);
+      spacer.push_back(number);
+      for (int j = 0; j < ((layout >> (2 * i)) & 3); j++)
+        open_auction(number, 1, 5000, 3, 200);
+    end
+    do x = fresh_series(8'($urandom)); while (model.sets_taken(x) >= 2);
+    for (int i = 0; i < 4; i++)
+      open_auction(x, i % 2, 1000 + i, 10 + 7 * i, 30 + i);
+    set_tbase(t0 + 29);
+    drain("consecutive expiries setup");
+    closes = closes_taken;
+    set_tbase(t0 + 40);
+    drain("consecutive expiries");
+    expect_closes(closes, 4, "consecutive expiries");
+    foreach (spacer[i])
+      close_series(spacer[i]);
+  endtask
+
+  // A start issued in the round after another operation on its series,
+  // whose members lie in several banks: a partial fill, a close by a quote,
+  // a start, or an expiry issued right after it.
+  task automatic start_after(bit [27:0] v, int kind, int offset);
+    longint t0;
+    longint at;
+    int     members;
+    t0 = tbase_value;
+    members = kind == 2 ? 2 : 3;
+    for (int i = 0; i < members; i++)
+      open_auction(v, 0, i == 2 ? 900 : 1000, 30 + i, kind == 3 && i == 1 ? 40 : 200 + i);
+    if (kind == 3)
+      set_tbase(t0 + 39);
+    drain("start after setup");
+    at = next_phase0(cycle + 12);
+    case (kind)
+      0: void'(offer_event(make_response(v, 1, 24'd950, 20'd3), at));
+      1: void'(offer_event(make_quote(v, 24'd0, 24'd950), at));
+      2: void'(offer_start(make_start(v, 1, 24'd1500, 20'd8, 8'd220), at - 2));
+      default: begin
+        void'(offer_start(make_start(v, 1, 24'd1500, 20'd8, 8'd220), at - 2));
+        wait_edge(at - 4);
+        tbase_value = t0 + 40;
+        tbase_time = tbase_value;
+      end
+    endcase
+    if (kind < 3)
+      void'(offer_start(make_start(v, 0, 24'd1000, 20'd9, 8'd210), at + offset));
+    wait_starts_done();
+    drain("start after");
+    close_series(v);
+  endtask
+
+  // Two starts back to back whose only permitted row is released around
+  // them, by a fence delivered at a chosen edge: the first keeps its place
+  // and takes the row whenever its final view has it (interface
+  // specification, section 6.5).
+  task automatic start_reissue_order();
+    bit [27:0] single[256];
+    int        first_got;
+    int        early_got;
+
+    quiet_links();
+    expire_everything("count_before the reissue");
+    wait_cycles(ROW_MARGIN + 40);
+
+    // bank 0 full: a series of one auction in every set
+    for (int set = 0; set < 256; set++) begin
+      do single[set] = series_in_set(8'(set), 20'($urandom));
+      while (model.series_map.exists(single[set]) && model.series_map[single[set]].members.size() != 0);
+      void'(offer_start(make_start(single[set], 0, 24'd1000, 20'(1 + set), 8'd250)));
+    end
+    wait_starts_done();
+    drain("bank 0 full");
+    for (int set = 0; set < 256; set++)
+      if (members_of(single[set]) != 1 || member(single[set], 0).bank != 0)
+        bench_fail("reissue: bank 0 not filled by one-auction series");
+
+    first_got = 0;
+    early_got = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      bit [27:0] x;
+      bit [27:0] y;
+      bit [7:0]  tag;
+      int        row;
+      int        offset;
+      longint    fence_edge;
+      longint    taken;
+      offset = trial - 8;
+
+      // two series of three auctions in banks 1 to 3
+      do x = fresh_series(8'($urandom)); while (model.sets_taken(x) >= 2);
+      for (int i = 0; i < 3; i++)
+        open_auction(x, 1, 1500, 20 + i, 240 + i);
+      do y = fresh_series(8'($urandom)); while (model.sets_taken(y) >= 2 || y == x);
+      for (int i = 0; i < 3; i++)
+        open_auction(y, 1, 1500, 30 + i, 240 + i);
+      drain("reissue setup");
+
+      // one auction of bank 0 closes with its fence held
+      row = member(single[7 + 19 * trial], 0).row;
+      fence_mode = FENCE_HOLD;
+      send_event(make_quote(single[7 + 19 * trial], 24'd0, 24'd1000), taken);
+      wait_in_flight(tag);
+      wait_cycles(30);
+      void'(held_fences.pop_front());
+      fence_mode = FENCE_AUTO;
+      fence_edge = cycle + 12;
+      injected_fences.push_back('{due: fence_edge, tag: tag});
+      void'(offer_start(make_start(x, 0, 24'd1000, 20'd77, 8'd200), fence_edge + offset));
+      void'(offer_start(make_start(y, 0, 24'd1000, 20'd88, 8'd200)));
+      wait_starts_done();
+      drain("reissue");
+      if (members_of(x) == 4 && member(x, 3).bank == 0 && member(x, 3).row == row) begin
+        first_got++;
+        if (offset < 0)
+          early_got++;
+      end
+      if (trace)
+        $display("trace cycle %0d: reissue offset %0d: first start %0s, second %0s", cycle, offset,
+                 members_of(x) == 4 ? "admitted" : "refused", members_of(y) == 4 ? "admitted" : "refused");
+
+      // the row is filled again when neither start took it
+      if (members_of(x) == 3 && members_of(y) == 3) begin
+        bit [27:0] z;
+        do z = fresh_series(8'($urandom)); while (model.sets_taken(z) >= 2);
+        wait_cycles(ROW_MARGIN);
+        open_auction(z, 0, 1000, 5, 250);
+      end
+    end
+    if (first_got == 0 || early_got == 0)
+      bench_fail($sformatf("reissue: the first start took the released row in %0d trials, %0d of them offered count_before the fence",
+                           first_got, early_got));
+    expire_everything("reissue");
+  endtask
 
   task automatic run_series_mix();
     bit [27:0] x;
@@ -1724,6 +2155,40 @@ module auction_scheduler_tb;
       drain("alternation");
     end
 
+    // expiries issued right after a partial fill of their series
+    set_tbase(tbase_value + 300);
+    drain("count_before the fills");
+    begin
+      int combos[9][4] = '{'{3, 0, 0, 0}, '{3, 0, 2, 0}, '{3, 1, 1, 0}, '{3, 1, 2, 0}, '{3, 2, 2, 0},
+                           '{4, 1, 3, 0}, '{4, 3, 3, 0}, '{4, 3, 3, 5}, '{4, 0, 3, 6}};
+      int trial;
+      trial = 0;
+      foreach (combos[c])
+        for (int offset = -5; offset <= 0; offset += (offset < -3 ? 1 : 2)) begin
+          fill_then_expiry(pool[16 + trial % 8], combos[c][0], combos[c][1], combos[c][2], offset, combos[c][3]);
+          trial++;
+        end
+    end
+
+    // members of one series expiring one after another from different rows
+    begin
+      int layouts[7] = '{'h01, 'h05, 'h15, 'h09, 'h16, 'h2A, 'h3F};
+      foreach (layouts[i])
+        consecutive_expiries(layouts[i]);
+    end
+
+    // an expiry of a series' one member right after a fill elsewhere in its bank
+    for (int offset = -5; offset <= 0; offset++)
+      lone_member_expiry(offset);
+
+    // starts and expiries right after another operation on their series
+    for (int kind = 0; kind < 4; kind++)
+      for (int offset = -1; offset <= (kind < 2 ? 3 : -1); offset++)
+        start_after(pool[16 + (kind * 5 + offset + 1) % 8], kind, offset);
+
+    // a start issued again keeps its place
+    start_reissue_order();
+
     // random traffic on a few series, with starts and events as close as the
     // ordering rules make their outcome certain
     pool = pool[10:15];
@@ -1745,6 +2210,133 @@ module auction_scheduler_tb;
   // ---------------------------------------------------------------------------
   // Run: timebase
   // ---------------------------------------------------------------------------
+
+  // An expiry that must wait for close queue room while an event closes its
+  // auction (interface specification, section 6.6). The queue is filled with
+  // the fences held, one fence lets exactly one close go, and the room that
+  // this frees is taken by the event that closes the auction, just as the
+  // auction falls due. The expiry then waits with the fences held, and after
+  // them a new auction takes the freed row and must stay open.
+  task automatic cancel_waiting_expiry(int offset);
+    bit [27:0] a;
+    bit [27:0] b;
+    bit [27:0] pressure[$];
+    bit [7:0]  tag;
+    longint    t0;
+    longint    taken;
+    longint    began;
+    int        id;
+
+    quiet_links();
+    expire_everything("count_before the cancel");
+    wait_cycles(ROW_MARGIN + 40);
+    t0 = tbase_value;
+    do a = fresh_series(8'($urandom)); while (model.sets_taken(a) >= 2);
+    open_auction(a, 0, 1000, 10, 20);
+    if (member(a, 0).bank != 0 || member(a, 0).row != 0)
+      bench_fail("cancel: first auction not in row 0.0");
+    for (int i = 0; i < 56; i++) begin
+      bit [27:0] p;
+      do p = fresh_series(8'($urandom)); while (p == a || model.sets_taken(p) >= 2);
+      pressure.push_back(p);
+      void'(offer_start(make_start(p, 0, 24'd1000, 20'(10 + i), 8'd250)));
+      wait_starts_done();
+    end
+    set_tbase(t0 + 19);
+    drain("cancel setup");
+
+    // the close queue fills with the fences held
+    fence_mode = FENCE_HOLD;
+    foreach (pressure[i])
+      void'(offer_event(make_quote(pressure[i], 24'd0, 24'd1000)));
+    while (event_ready_low_run < 60)
+      @(negedge clk);
+
+    // one close goes and the event offered takes its room, so that the event
+    // that closes the auction is offered next
+    model.series_map[a].race_hold = 1;
+    id = next_request_id++;
+    event_requests.push_front('{data: make_quote(a, 24'd0, 24'd1000), offer_edge: 0, race: EVENT_HOLD, id: id});
+    taken = events_taken;
+    tag = held_fences.pop_front();
+    injected_fences.push_back('{due: cycle + 1, tag: tag});
+    while (events_taken == taken)
+      @(negedge clk);
+    wait_cycles(20);
+
+    // one more close goes; its room takes the event, and the auction falls due
+    if (!event_busy || event_id != id)
+      bench_fail("cancel: the event of the auction is not offered");
+    tag = held_fences.pop_front();
+    injected_fences.push_back('{due: cycle + 1, tag: tag});
+    wait_cycles(1 + offset);
+    tbase_value = t0 + 20;
+    tbase_time = tbase_value;
+    wait_event(id, taken);
+    wait_cycles(300);
+    if (members_of(a) != 0)
+      bench_fail("cancel: the event did not close the auction");
+
+    // fences return, the row comes back and a new auction takes it
+    release_fences();
+    began = cycle;
+    while (model.row_state[0][0] != ROW_RELEASED && cycle < began + 4000)
+      @(negedge clk);
+    wait_cycles(ROW_MARGIN + 10);
+    do b = fresh_series(8'($urandom)); while (model.sets_taken(b) >= 2);
+    open_auction(b, 1, 2000, 33, 200);
+    if (member(b, 0).bank != 0 || member(b, 0).row != 0)
+      bench_fail($sformatf("cancel: new auction in row %0d.%0d, expected the freed row 0.0", member(b, 0).bank,
+                           member(b, 0).row));
+    drain("cancel");
+    wait_cycles(200);
+    if (members_of(b) != 1)
+      bench_fail("cancel: the new auction in the freed row was closed");
+  endtask
+
+  // Starts with a window of one tick while the timebase jumps right after
+  // each is taken, with appends and unlinks queued around them: the walker
+  // must not pass an auction that is admitted but not yet listed.
+  task automatic window_one_jumps();
+    bit [27:0] fodder[12];
+    bit [27:0] quick[$];
+    longint    taken;
+
+    quiet_links();
+    for (int i = 0; i < 12; i++) begin
+      do fodder[i] = fresh_series(8'($urandom)); while (model.sets_taken(fodder[i]) >= 2);
+      void'(offer_start(make_start(fodder[i], i % 2, 24'd1000, 20'(40 + i), 8'd240)));
+      wait_starts_done();
+    end
+    drain("window one setup");
+    for (int i = 0; i < 24; i++) begin
+      bit [27:0] q;
+      int        id;
+      do q = fresh_series(8'($urandom)); while (model.sets_taken(q) >= 2);
+      quick.push_back(q);
+      id = offer_start(make_start(q, i % 2, 24'd1000, 20'(60 + i), 8'd1));
+      if (i % 2 == 0)
+        void'(offer_event((i / 2) % 2 ? make_quote(fodder[i / 2], 24'd1000, 24'd0) :
+                                        make_quote(fodder[i / 2], 24'd0, 24'd1000)));
+      if (i % 3 == 0)
+        void'(offer_start(make_start(fresh_series(8'($urandom)), 0, 24'd1000, 20'd5, 8'(100 + i))));
+      wait_start(id, taken);
+      wait_cycles(i % 7);
+      set_tbase(tbase_value + 1 + i % 4);
+    end
+    wait_starts_done();
+    set_tbase(tbase_value + 2);
+    wait_cycles(600);
+    if (model.expiry_pending.size() != 0 || model.expiry_outstanding != 0)
+      bench_fail($sformatf("window one: %0d expiries not made 600 cycles after they fell due",
+                           model.expiry_pending.size() + model.expiry_outstanding));
+    foreach (quick[i])
+      if (members_of(quick[i]) != 0)
+        bench_fail($sformatf("window one: auction %0d.%0d of series 0x%07h (expiry tick %0d..%0d) passed over by the walker, timebase %0d",
+                             member(quick[i], 0).bank, member(quick[i], 0).row, quick[i], member(quick[i], 0).tick_lo,
+                             member(quick[i], 0).tick_hi, tbase_value));
+    drain("window one");
+  endtask
 
   task automatic run_timebase();
     longint    v;
@@ -1835,29 +2427,49 @@ module auction_scheduler_tb;
     drain("slot of a closed auction");
     expect_closes(closes, 1, "slot of an auction closed early");
 
-    // an expiry that waits for a side slot behind starts while an event
-    // closes its auction; either may act first, and the row is reused by the
-    // starts that follow
-    for (int k = 0; k < 8; k++) begin
+    // an auction found due around the cycle in which an event closes it,
+    // with or without starts ahead of its expiry in the side lane; either may
+    // act first, and a new auction of the series then takes the row back
+    // with fast fences and must not be expired by the old expiry
+    for (int trial = 0; trial < 24; trial++) begin
       bit [27:0] x;
-      x = pool[20 + k];
+      int        k;
+      int        id;
+      longint    event_edge;
+      k = trial / 2 - 4;
+      do x = fresh_series(8'($urandom)); while (model.sets_taken(x) >= 2);
       v = tbase_value;
       open_auction(x, 0, 1000, 10, 20);
+      set_tbase(v + 19);
       drain("race setup");
-      for (int j = 0; j < 6; j++)
-        void'(offer_start(make_start(fresh_series(8'($urandom)), 1, 24'd1000, 20'd5, 8'(200 + j))));
+      if (trial % 2 == 0)
+        for (int j = 0; j < 6; j++)
+          void'(offer_start(make_start(fresh_series(8'($urandom)), 1, 24'd1000, 20'd5, 8'(200 + j))));
       model.series_map[x].race_hold = 1;
       closes = closes_taken;
-      at = cycle + 6;
-      void'(offer_event(make_quote(x, 24'd0, 24'd1000), at + 1 + k, 1));
+      at = cycle + 10;
+      id = offer_event(make_quote(x, 24'd0, 24'd1000), at + 1 + k, EVENT_RACE);
       wait_edge(at - 1);
       tbase_value = v + 20;
       tbase_time = tbase_value;
+      wait_event(id, event_edge);
+      void'(offer_start(make_start(x, 0, 24'd900, 20'd7, 8'd150)));
       wait_starts_done();
       drain("race");
-      if (members_of(x) != 0)
-        bench_fail("race: auction still open");
+      if (trace)
+        $display("trace cycle %0d: race %0d: event at %0d, timebase sampled at %0d, %0d expiries won so far", cycle,
+                 trial, event_edge, at, model.stat_race_alt);
+      if (members_of(x) != 1)
+        bench_fail($sformatf("race: %0d auctions of the series open after the race and a new start, expected 1",
+                             members_of(x)));
+      else if (member(x, 0).limit != 900)
+        bench_fail("race: the new auction was closed");
     end
+    if (model.stat_race_alt == 0)
+      bench_fail("race: the expiry never acted first");
+    for (int offset = 0; offset < 4; offset++)
+      cancel_waiting_expiry(offset);
+    window_one_jumps();
 
     // a step of bits [31:16] alone back is flagged too
     expire_everything("timebase");
@@ -1978,7 +2590,7 @@ module auction_scheduler_tb;
     for (int s = 0; s < 256; s++) begin
       fill[s] = series_in_set(8'(s), 20'($urandom) | 20'h80000);
       for (int j = 0; j < 4; j++)
-        void'(offer_start(make_start(fill[s], 0, j == 0 ? 24'd2000 : 24'd1000, 20'(10 + j + 4 * s), 8'(250 + j))));
+        void'(offer_start(make_start(fill[s], 0, j == 0 ? 24'd2000 : 24'd1000, 20'(10 + j + 4 * s), 8'd250)));
     end
     wait_starts_done();
     drain("fill");
@@ -1998,12 +2610,28 @@ module auction_scheduler_tb;
     drain("one row");
     expect_closes(closes, 1, "close of one member");
     wait_cycles(ROW_MARGIN + 40);
-    id = offer_start(make_start(fresh_series(8'h44), 1, 24'd1000, 20'd6, 8'd100));
+    id = offer_start(make_start(fresh_series(8'h44), 1, 24'd1000, 20'd6, 8'd250));
     void'(offer_start(make_start(fresh_series(8'h45), 1, 24'd1000, 20'd7, 8'd101)));
     void'(offer_start(make_start(fill[7], 1, 24'd1000, 20'd8, 8'd102)));
     wait_starts_done();
     if (model.open_count() != 1024)
       bench_fail("collide: the freed row was not taken by the next start");
+
+    // every auction lies in one wheel slot, whose count now reads 1,024
+    begin
+      longint tick;
+      int     closes_before;
+      tick = -1;
+      foreach (model.open_map[key]) begin
+        if (tick >= 0 && model.open_map[key].tick_hi[7:0] != tick[7:0])
+          bench_fail("collide: the full set of auctions is not in one wheel slot");
+        tick = model.open_map[key].tick_hi;
+      end
+      closes_before = closes_taken;
+      expire_everything("one full slot");
+      if (closes_taken - closes_before != 1024)
+        bench_fail($sformatf("collide: %0d closes from the full slot, expected 1024", closes_taken - closes_before));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2033,6 +2661,143 @@ module auction_scheduler_tb;
     foreach (held_fences[i])
       fences.push_back('{due: cycle + 2 + 2 * i, tag: held_fences[i]});
     held_fences.delete();
+  endtask
+
+  int live_timeouts_only;
+
+  task automatic wait_tag_in_flight(bit [7:0] tag);
+    int waited;
+    waited = 0;
+    while (!(model.in_flight_valid && model.in_flight.tag == tag) && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 2000)
+      bench_fail($sformatf("close of tag %0d never sent", tag));
+  endtask
+
+  // STATUS read, checked against the model and for the live timeout bit
+  task automatic expect_timed_out(bit wanted, string where);
+    bit [31:0] value;
+    reg_read(REG_STATUS, value);
+    model.check_register(REG_STATUS, value, 0);
+    if (value[4] != wanted)
+      bench_fail($sformatf("%s: STATUS 0x%08h, timed_out expected %0d", where, value, wanted));
+  endtask
+
+  task automatic two_member_series(bit [27:0] number);
+    open_auction(number, 0, 1000, 10, 200);
+    open_auction(number, 0, 1000, 11, 201);
+    drain("two members");
+  endtask
+
+  // A RETIRE write on a stale STATUS read (counterexample C1 of the close
+  // link model): the awaited fence arrives first and the next close goes.
+  task automatic retire_after_late_fence(bit [27:0] number, bit write_first);
+    ahb_response_t response;
+    bit [7:0]      tag;
+    bit            acted;
+    longint        taken;
+    longint        issued;
+    reg_write(REG_CONTROL, write_first ? 32'd3 : 32'd30);
+    two_member_series(number);
+    fence_mode = FENCE_HOLD;
+    send_event(make_quote(number, 24'd0, 24'd1000), taken);
+    wait_in_flight(tag);
+    wait_cycles(60);
+    expect_timed_out(1, "C1 first close");
+    void'(held_fences.pop_front());
+    if (!write_first) begin
+      // the fence lands and the next close times out before the write
+      injected_fences.push_back('{due: cycle + 2, tag: tag});
+      wait_tag_in_flight(tag + 8'd1);
+      wait_cycles(50);
+      expect_timed_out(1, "C1 next close");
+      retire(tag, acted);
+    end else begin
+      // the fence is sampled before the write can reach the core, and the
+      // next close goes and times out while the write crosses
+      injected_fences.push_back('{due: cycle + 1, tag: tag});
+      issued = cycle;
+      ahb_transfer(1, REG_RETIRE, {24'h0, tag}, 3'd2, 2'b10, response);
+      if (response.error || response.aborted)
+        bench_fail("RETIRE write ended with ERROR");
+      acted = model.retire(tag, issued, cycle);
+    end
+    if (acted)
+      bench_fail("C1: RETIRE of an acknowledged close released the next close");
+    wait_tag_in_flight(tag + 8'd1);
+    wait_cycles(40);
+    expect_timed_out(1, "C1 next close after the ignored RETIRE");
+    reg_check(REG_COUNTER0 + 4 * CNT_RETIRES_IGNORED);
+    if (model.acknowledged.size() != 0)
+      bench_fail("C1: bench expected no result outstanding");
+    release_fences();
+    drain("C1");
+    expect_timed_out(0, "C1 after the fence");
+  endtask
+
+  // The host clears fence_timeout right behind a RETIRE write while the
+  // next close times out and loses its fence (counterexample C4). The host
+  // then acts on timed_out and the awaited tag alone.
+  task automatic retire_and_clear(bit [27:0] number, int timeout);
+    ahb_response_t response;
+    bit [31:0]     value;
+    bit [7:0]      tag;
+    bit            acted;
+    bit            seen;
+    longint        taken;
+    longint        issued;
+    int            tickets[2];
+    reg_write(REG_CONTROL, 32'(timeout));
+    two_member_series(number);
+    drop_fences = 2;
+    send_event(make_quote(number, 24'd0, 24'd1000), taken);
+    wait_in_flight(tag);
+    wait_cycles(timeout + 30);
+    expect_timed_out(1, "C4 first close");
+
+    // both writes back to back; the next close may go once the model knows
+    result_ready_mode = READY_LOW;
+    close_ready_mode = READY_LOW;
+    wait_cycles(2);
+    issued = cycle;
+    tickets[0] = ahb_issue(1, REG_RETIRE, {24'h0, tag}, 3'd2, 2'b10);
+    tickets[1] = ahb_issue(1, REG_STATUS, 32'h1, 3'd2, 2'b10);
+    ahb_wait(tickets[0], response);
+    acted = model.retire(tag, issued, cycle);
+    if (!acted || response.error)
+      bench_fail("C4: RETIRE of the timed-out close did not act");
+    issued = cycle;
+    close_ready_mode = READY_ALWAYS;
+    ahb_wait(tickets[1], response);
+    model.register_write(REG_STATUS, 32'h1, issued);
+    result_ready_mode = READY_ALWAYS;
+
+    // the host polls and retires what it sees timed out
+    wait_tag_in_flight(tag + 8'd1);
+    seen = 0;
+    for (int poll = 0; poll < 30 && !seen; poll++) begin
+      issued = cycle;
+      reg_read(REG_STATUS, value);
+      model.check_register(REG_STATUS, value, 0, issued);
+      if (value[3] && value[4]) begin
+        seen = 1;
+        if (!value[0])
+          live_timeouts_only++;
+        if (value[15:8] != tag + 8'd1)
+          bench_fail($sformatf("C4: STATUS 0x%08h names tag %0d, expected %0d", value, value[15:8], tag + 8'd1));
+        retire(value[15:8], acted);
+        if (!acted)
+          bench_fail("C4: RETIRE of the tag that STATUS shows timed out did not act");
+      end
+    end
+    if (!seen)
+      bench_fail($sformatf("C4: the timed-out close in flight never shown to the host (CONTROL %0d)", timeout));
+    drain("C4");
+    expect_timed_out(0, "C4 after the retire");
+    reg_write(REG_STATUS, 32'h1);
+    reg_check(REG_STATUS);
   endtask
 
   task automatic run_fences();
@@ -2160,6 +2925,75 @@ module auction_scheduler_tb;
     reg_check(REG_COUNTER0 + 4 * CNT_FENCE_TIMEOUTS);
     release_fences();
     drain("long wait");
+    expect_timed_out(0, "long wait acknowledged");
+    reg_write(REG_STATUS, 32'h1);
+
+    // the book engine answers a retired close late, while the next close is
+    // in flight (counterexample C3): the late fence is ignored
+    reg_write(REG_CONTROL, 32'd40);
+    two_member_series(pool[9]);
+    fence_mode = FENCE_HOLD;
+    send_event(make_quote(pool[9], 24'd0, 24'd1000), taken);
+    wait_in_flight(tag);
+    wait_cycles(80);
+    expect_timed_out(1, "C3 first close");
+    retire(tag, acted);
+    if (!acted)
+      bench_fail("C3: RETIRE of the timed-out close did not act");
+    wait_tag_in_flight(tag + 8'd1);
+    expect_timed_out(0, "C3 next close");
+    inject_fence(tag, sampled);
+    wait_cycles(10);
+    reg_check(REG_STATUS);
+    reg_check(REG_COUNTER0 + 4 * CNT_FENCES_IGNORED);
+    void'(held_fences.pop_front());
+    release_fences();
+    drain("C3");
+    reg_write(REG_STATUS, 32'h1);
+
+    // RETIRE on a stale read, the fence landing count_before the write or
+    // while it crosses (counterexample C1)
+    retire_after_late_fence(pool[10], 0);
+    retire_after_late_fence(pool[11], 1);
+    reg_write(REG_STATUS, 32'h1);
+
+    // RETIRE and a clear of fence_timeout back to back, next fence lost
+    live_timeouts_only = 0;
+    retire_and_clear(pool[12], 2);
+    retire_and_clear(pool[13], 6);
+    retire_and_clear(pool[14], 12);
+    retire_and_clear(pool[15], 24);
+    if (live_timeouts_only == 0)
+      bench_fail("C4: the clear of fence_timeout never met the next close's timeout");
+
+    // duplicate fences 1, 100 and 255 closes late (counterexample C2)
+    reg_write(REG_CONTROL, 32'h400);
+    begin
+      longint ignored_before;
+      ignored_before = model.count_lo[CNT_FENCES_IGNORED];
+      traffic_defaults();
+      event_mix = MIX_HEAVY;
+      start_gap = 4;
+      window_min = 4;
+      window_max = 40;
+      echo_offsets = '{1, 100, 255};
+      echo_source = closes_taken + 1;
+      echoes_sent = 0;
+      random_events = 1;
+      random_starts = 1;
+      for (int waited = 0; waited < 200 && echoes_sent < 3; waited++)
+        wait_cycles(100);
+      stop_traffic();
+      drain("late duplicates");
+      if (echoes_sent != 3)
+        bench_fail($sformatf("C2: only %0d of 3 late duplicate fences sent", echoes_sent));
+      if (model.count_lo[CNT_FENCES_IGNORED] - ignored_before < 3)
+        bench_fail("C2: late duplicate fences not counted as ignored");
+      reg_check(REG_COUNTER0 + 4 * CNT_FENCES_IGNORED);
+      echo_source = -1;
+      quiet_links();
+    end
+
     reg_write(REG_STATUS, 32'h1);
     reg_write(REG_CONTROL, 32'h400);
     check_registers("fences");
@@ -2714,9 +3548,13 @@ module auction_scheduler_tb;
     if (model.stat_turn_count != 0)
       $display("bench: next close %0d cycles after the fence at least, %0.2f on average, with closes waiting",
                model.stat_turn_min, real'(model.stat_turn_sum) / real'(model.stat_turn_count));
-    if (print_event_interval || print_start_interval)
+    if (print_event_interval || print_start_interval) begin
       $display("bench: measured %0d events and %0d starts; phase-0 cycles with an event refused %0d, with none offered %0d; cycles with a start refused %0d, with none offered %0d",
                measure_events, measure_starts, event_stalled, event_starved, start_stalled, start_starved);
+      $display("bench: measured window %0d cycles, %0d closes, close link busy %0.1f%% of cycles, at most %0d closes waiting; %0d events refused with at least four close queue entries free",
+               measure_cycles, measure_closes, 100.0 * real'(measure_link_busy) / real'(measure_cycles > 0 ? measure_cycles : 1),
+               measure_queue_max, event_unexplained);
+    end
     if (print_event_interval)
       $display("FIGURE event_interval_cycles %0.3f", figure_event_interval);
     if (print_start_interval)
@@ -2756,7 +3594,7 @@ module auction_scheduler_tb;
     scan_in = 0;
     event_busy = 0;
     start_busy = 0;
-    event_race = 0;
+    event_race = EVENT_PLAIN;
     event_id = -1;
     start_id = -1;
     event_since = 0;
@@ -2780,6 +3618,8 @@ module auction_scheduler_tb;
     fence_delay_max = 2;
     result_low_edge = 0;
     drop_fences = 0;
+    echo_source = -1;
+    echoes_sent = 0;
     tbase_auto = 0;
     tbase_period = 16;
     tbase_step = 1;
@@ -2806,6 +3646,11 @@ module auction_scheduler_tb;
     measure_first_start = 0;
     measure_last_start = 0;
     measure_starts = 0;
+    measure_cycles = 0;
+    measure_link_busy = 0;
+    measure_closes = 0;
+    measure_queue_max = 0;
+    event_unexplained = 0;
     events_taken = 0;
     starts_taken = 0;
     closes_taken = 0;
@@ -2830,6 +3675,9 @@ module auction_scheduler_tb;
     fabric_reset_request = 0;
     fabric_reset_at_wait = -1;
     trace = $test$plusargs("trace");
+    trace_ports = $value$plusargs("ports_from=%d", trace_from);
+    if (!$value$plusargs("ports_to=%d", trace_to))
+      trace_to = trace_from + 100;
     figure_event_interval = 0.0;
     figure_start_interval = 0.0;
     print_event_interval = 0;
@@ -2846,7 +3694,7 @@ module auction_scheduler_tb;
       hclk_offset_ns -= 2.0;
 
     // watchdog
-    limit_ns = test == "workload" ? 60000.0 : 40000.0;
+    limit_ns = test == "workload" || test == "series_mix" ? 60000.0 : 40000.0;
     fork
       begin
         #(limit_ns);

@@ -77,10 +77,9 @@ package auction_model_pkg;
   localparam int LATENCY_CYCLES = 6;
   localparam int EXPIRY_DELAY   = 4;
 
-  // An expiry is found due no sooner than EXPIRY_DELAY cycles after its
-  // timebase sample and is issued at least two cycles later, so an event
-  // taken before this many cycles have passed always acts first.
-  localparam int EXPIRY_ISSUE   = EXPIRY_DELAY + 2;
+  // The earliest edge, counted from its timebase sample, at which an expiry
+  // can act. An event taken before it always acts first.
+  localparam int EXPIRY_ISSUE   = EXPIRY_DELAY;
 
   // ---------------------------------------------------------------------------
   // Message builders

@@ -52,7 +52,8 @@ workload seeds fell from 4 to 3 entries, and no seed fails.
 ``--only mutants`` at commit 89e427d passed both bars with five survivors.
 The second bench round of the next commit added, among other scenarios, a
 slot that lists 1,024 auctions and unlinks from the middle of bank-0 lists,
-which catch two of them. Three mutants survive and still need better tests:
+which catch two of them. The final bench of commit after 244c4e0 catches 30 of 30 in the first draw
+and 19 of 20 in the control draw. The mutants below survived at 244c4e0:
 
 .. table:: Surviving mutants
 
@@ -122,3 +123,15 @@ open:
   structure check will list them as unread inputs.
 - The walker advances at most one slot every two cycles, so a timebase that
   ticks faster than about one tick in seven cycles makes expiries lag.
+
+8 Event interval
+================
+
+The final workload returns fences in one or two cycles and reads 3.001.
+The close link is busy 18% of cycles, at most 13 closes wait in the 48-entry
+queue, and every refused event met at least four free entries. Refusals come
+three or four cycles after a start's result, so the cause lies in the event
+issue rule around starts, not in close-queue room. The one control mutant
+that survives (the load of event_price_q inverted outside stage 3) cannot be
+told apart at the ports, because its input changes only at an event
+transfer.

@@ -1089,6 +1089,20 @@ module auction_scheduler_tb;
     close_ready_mode = saved_closes;
   endtask
 
+  // Sets the timebase and waits until the walker has reached it, so that a
+  // later step of one tick is found due without delay.
+  task automatic walker_to(bit [31:0] value);
+    bit [31:0] tick;
+    set_tbase(value);
+    for (int attempt = 0; attempt < 60; attempt++) begin
+      reg_read(REG_WALKER, tick);
+      if (tick[15:0] == value[15:0])
+        break;
+    end
+    if (tick[15:0] != value[15:0])
+      bench_fail($sformatf("WALKER_TICK 0x%04h does not reach the timebase 0x%04h", tick[15:0], value[15:0]));
+  endtask
+
   // the walker walks toward the timebase at its own pace
   task automatic check_walker();
     bit [31:0] value;
@@ -1214,7 +1228,7 @@ module auction_scheduler_tb;
   endtask
 
   // Advances the timebase past every open auction's expiry tick.
-  task automatic expire_everything(string where);
+  task automatic expire_everything(string where, int limit = 40000);
     longint target;
     target = tbase_value;
     foreach (model.open_map[key])
@@ -1228,7 +1242,7 @@ module auction_scheduler_tb;
       set_tbase(tbase_value + step[31:0]);
       wait_cycles(8);
     end
-    drain(where);
+    drain(where, limit);
     if (model.open_count() != 0)
       bench_fail($sformatf("%s: %0d auctions still open after their expiry", where, model.open_count()));
   endtask
@@ -1243,6 +1257,40 @@ module auction_scheduler_tb;
     do
       number = series_in_set(set, 20'($urandom));
     while (model.series_map.exists(number) && model.series_map[number].members.size() != 0);
+    return number;
+  endfunction
+
+  // A series of its own for a directed scenario: its set holds fewer than
+  // two other series that have auctions, closes or starts under way, so that
+  // its first start is never refused for a full set.
+  longint claimed[bit [27:0]];
+
+  function automatic bit [27:0] pick_series();
+    bit [27:0] number;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      int busy;
+      number = fresh_series(8'($urandom));
+      if (claimed.exists(number) && cycle - claimed[number] < 3000)
+        continue;
+      busy = 0;
+      foreach (model.series_map[key])
+        if (key != number && series_set(key) == series_set(number)) begin
+          series_info s;
+          s = model.series_map[key];
+          if (s.members.size() != 0 || s.expiry_closes.size() != 0 || s.pending_starts != 0 ||
+              (s.closed_edge.size() != 0 && cycle - s.closed_edge[s.closed_edge.size() - 1] < 400))
+            busy++;
+        end
+      foreach (claimed[key])
+        if (key != number && series_set(key) == series_set(number) && cycle - claimed[key] < 3000 &&
+            !(model.series_map.exists(key) && model.series_map[key].members.size() != 0))
+          busy++;
+      if (busy < 2) begin
+        claimed[number] = cycle;
+        return number;
+      end
+    end
+    bench_fail("bench: no index set with a free way");
     return number;
   endfunction
 
@@ -1424,12 +1472,19 @@ module auction_scheduler_tb;
   bit  print_start_interval;
   bit  print_latency;
 
+  // A sustained mix: an event offered in every round, a start every eight
+  // cycles, and a book engine that returns each fence one or two cycles
+  // after its close, so that the close link carries all the closes that the
+  // events and expiries decide. The event figure is the mean interval
+  // between accepted events over the whole window.
   task automatic run_workload();
     make_pool(64);
     traffic_defaults();
     tbase_period = 24;
     window_min = 8;
     window_max = 80;
+    fence_delay_min = 0;
+    fence_delay_max = 1;
     random_events = 1;
     random_starts = 1;
     wait_cycles(1600);
@@ -1437,6 +1492,11 @@ module auction_scheduler_tb;
     wait_cycles(22000);
     measuring = 0;
     stop_traffic();
+    if (event_starved != 0)
+      bench_fail($sformatf("workload: no event offered in %0d phase-0 cycles of the window", event_starved));
+    if (measure_queue_max > CLOSE_QUEUE_ENTRIES / 2)
+      bench_fail($sformatf("workload: %0d closes waiting at once, more than the close link was meant to carry",
+                           measure_queue_max));
     figure_event_interval = event_interval();
     figure_start_interval = start_interval();
     print_event_interval = 1;
@@ -1508,7 +1568,7 @@ module auction_scheduler_tb;
     int        closes;
 
     quiet_links();
-    expire_everything("count_before the three-bank list");
+    expire_everything("before the three-bank list");
     wait_cycles(ROW_MARGIN + 40);
     t0 = tbase_value;
     foreach (used[i])
@@ -1527,7 +1587,7 @@ module auction_scheduler_tb;
           bench_fail($sformatf("three-bank list: series %0d member %0d not in row %0d.%0d", k, j, j, k));
 
     // the two older members of a series close, so that the youngest member
-    // of the series count_before becomes the neighbour of the youngest of this one
+    // of the series before becomes the neighbour of the youngest of this one
     closes = closes_taken;
     foreach (chain[k])
       if (k == 0 || k == 60 || k == 129 || k == 131 || k == 133 || k == 137)
@@ -1798,7 +1858,8 @@ module auction_scheduler_tb;
   // A response fills one member of a series partly, and the expiry of a
   // member is issued in the next round or the one after: the expiry's closes
   // carry the sizes that the response left. The timebase that makes the
-  // member due is sampled at the given offset from the event's edge. Spacer
+  // member due is sampled at the given offset from the event's edge, late
+  // enough that the expiry cannot act before the event. Spacer
   // auctions in bank 0 put the members of the series in different rows.
   task automatic fill_then_expiry(bit [27:0] v, int count, int filled, int target, int offset, int spacers = 0);
     bit [27:0] spacer[$];
@@ -1810,13 +1871,13 @@ module auction_scheduler_tb;
     t0 = tbase_value;
     for (int i = 0; i < spacers; i++) begin
       bit [27:0] number;
-      do number = fresh_series(8'($urandom)); while (number == v || model.sets_taken(number) >= 2);
+      number = pick_series();
       spacer.push_back(number);
       open_auction(number, 1, 5000, 3, 60);
     end
     for (int i = 0; i < count; i++)
       open_auction(v, 0, i < filled ? 900 : 1000, 60 - 10 * i, i == target ? 40 : 44 + i);
-    set_tbase(t0 + 39);
+    walker_to(t0 + 39);
     drain("fill and expiry setup");
     closes = closes_taken;
     at = next_phase0(cycle + 12);
@@ -1828,8 +1889,67 @@ module auction_scheduler_tb;
     if (taken != at)
       bench_fail($sformatf("fill and expiry: event taken at cycle %0d, expected %0d", taken, at));
     drain("fill and expiry");
+    if (trace)
+      $display("trace cycle %0d: fill and expiry %0d/%0d/%0d offset %0d: event at %0d, last expiry close at %0d", cycle,
+               count, filled, target, offset, taken, model.last_close_edge);
     expect_closes(closes, target + 1, "expiry after a partial fill");
     close_series(v);
+    foreach (spacer[i])
+      close_series(spacer[i]);
+  endtask
+
+  // Opens spacer series: spacer i takes ((layout >> 3i) & 7) auctions, one a
+  // bank from bank 0, so that later series land in different rows.
+  task automatic open_spacers(int layout, ref bit [27:0] spacer[$]);
+    for (int i = 0; i < 3; i++) begin
+      bit [27:0] number;
+      number = pick_series();
+      spacer.push_back(number);
+      for (int j = 0; j < ((layout >> (3 * i)) & 7); j++)
+        open_auction(number, 1, 5000, 3, 250);
+    end
+  endtask
+
+  // As the fill and expiry above, with four members whose rows differ from
+  // bank to bank. With reorder, the two oldest of four first close and two
+  // more are opened, so that the members lie in banks 2, 3, 0 and 1.
+  task automatic layout_fill_expiry(int layout, bit reorder, int filled, int offset);
+    bit [27:0] spacer[$];
+    bit [27:0] v;
+    longint    t0;
+    longint    at;
+    longint    taken;
+    int        closes;
+    int        id;
+    wait_cycles(ROW_MARGIN + 10);
+    t0 = tbase_value;
+    open_spacers(layout, spacer);
+    v = pick_series();
+    if (reorder) begin
+      for (int i = 0; i < 4; i++)
+        open_auction(v, 0, i < 2 ? 1000 : 900, 70 + i, i < 2 ? 200 : 50 + i);
+      send_event(make_quote(v, 24'd0, 24'd950), taken);
+      drain("reorder");
+      for (int i = 2; i < 4; i++)
+        open_auction(v, 0, i == filled ? 1000 : 900, 60 - 10 * i, i == 3 ? 40 : 46);
+    end else
+      for (int i = 0; i < 4; i++)
+        open_auction(v, 0, i == filled ? 1000 : 900, 60 - 10 * i, i == 3 ? 40 : 44 + i);
+    walker_to(t0 + 39);
+    drain("layout setup");
+    if (trace)
+      $display("trace cycle %0d: layout 0x%03h: members in rows %0d.%0d %0d.%0d %0d.%0d %0d.%0d", cycle, layout,
+               member(v, 0).bank, member(v, 0).row, member(v, 1).bank, member(v, 1).row, member(v, 2).bank,
+               member(v, 2).row, member(v, 3).bank, member(v, 3).row);
+    closes = closes_taken;
+    at = next_phase0(cycle + 12);
+    id = offer_event(make_response(v, 1, 24'd950, 20'd7), at);
+    wait_edge(at + offset - 1);
+    tbase_value = t0 + 40;
+    tbase_time = tbase_value;
+    wait_event(id, taken);
+    drain("layout fill and expiry");
+    expect_closes(closes, 4, "expiry of the youngest after a partial fill");
     foreach (spacer[i])
       close_series(spacer[i]);
   endtask
@@ -1847,11 +1967,11 @@ module auction_scheduler_tb;
     int        id;
 
     if (offset == -5)
-      expire_everything("count_before the lone member");
+      expire_everything("before the lone member");
     wait_cycles(ROW_MARGIN + 10);
     t0 = tbase_value;
-    do y = fresh_series(8'($urandom)); while (model.sets_taken(y) >= 2);
-    do x = fresh_series(8'($urandom)); while (x == y || model.sets_taken(x) >= 2);
+    y = pick_series();
+    x = pick_series();
     for (int i = 0; i < 4; i++)
       open_auction(y, 0, i == 3 ? 1000 : 900, 50 + i, 200);
     for (int i = 0; i < 4; i++)
@@ -1861,7 +1981,7 @@ module auction_scheduler_tb;
 
     // the three older members of one series close, by a quote on the third
     send_event(make_quote(x, 24'd1500, 24'd0), taken);
-    set_tbase(t0 + 39);
+    walker_to(t0 + 39);
     drain("lone member setup");
     at = next_phase0(cycle + 12);
     id = offer_event(make_response(y, 1, 24'd950, 20'd9), at);
@@ -1879,7 +1999,7 @@ module auction_scheduler_tb;
   endtask
 
   // The members of a series expire one after another in consecutive side
-  // slots, each right after the expiry of the one count_before it. Spacer series
+  // slots, each right after the expiry of the one before it. Spacer series
   // put the members in different rows of their banks first.
   task automatic consecutive_expiries(int layout);
     bit [27:0] spacer[$];
@@ -1889,14 +2009,8 @@ module auction_scheduler_tb;
 
     wait_cycles(ROW_MARGIN + 10);
     t0 = tbase_value;
-    for (int i = 0; i < 3; i++) begin
-      bit [27:0] number;
-      do number = fresh_series(8'($urandom)); while (model.sets_taken(number) >= 2);
-      spacer.push_back(number);
-      for (int j = 0; j < ((layout >> (2 * i)) & 3); j++)
-        open_auction(number, 1, 5000, 3, 200);
-    end
-    do x = fresh_series(8'($urandom)); while (model.sets_taken(x) >= 2);
+    open_spacers(layout, spacer);
+    x = pick_series();
     for (int i = 0; i < 4; i++)
       open_auction(x, i % 2, 1000 + i, 10 + 7 * i, 30 + i);
     set_tbase(t0 + 29);
@@ -1921,7 +2035,7 @@ module auction_scheduler_tb;
     for (int i = 0; i < members; i++)
       open_auction(v, 0, i == 2 ? 900 : 1000, 30 + i, kind == 3 && i == 1 ? 40 : 200 + i);
     if (kind == 3)
-      set_tbase(t0 + 39);
+      walker_to(t0 + 39);
     drain("start after setup");
     at = next_phase0(cycle + 12);
     case (kind)
@@ -1952,7 +2066,7 @@ module auction_scheduler_tb;
     int        early_got;
 
     quiet_links();
-    expire_everything("count_before the reissue");
+    expire_everything("before the reissue");
     wait_cycles(ROW_MARGIN + 40);
 
     // bank 0 full: a series of one auction in every set
@@ -1980,10 +2094,10 @@ module auction_scheduler_tb;
       offset = trial - 8;
 
       // two series of three auctions in banks 1 to 3
-      do x = fresh_series(8'($urandom)); while (model.sets_taken(x) >= 2);
+      x = pick_series();
       for (int i = 0; i < 3; i++)
         open_auction(x, 1, 1500, 20 + i, 240 + i);
-      do y = fresh_series(8'($urandom)); while (model.sets_taken(y) >= 2 || y == x);
+      y = pick_series();
       for (int i = 0; i < 3; i++)
         open_auction(y, 1, 1500, 30 + i, 240 + i);
       drain("reissue setup");
@@ -2014,13 +2128,13 @@ module auction_scheduler_tb;
       // the row is filled again when neither start took it
       if (members_of(x) == 3 && members_of(y) == 3) begin
         bit [27:0] z;
-        do z = fresh_series(8'($urandom)); while (model.sets_taken(z) >= 2);
+        z = pick_series();
         wait_cycles(ROW_MARGIN);
         open_auction(z, 0, 1000, 5, 250);
       end
     end
     if (first_got == 0 || early_got == 0)
-      bench_fail($sformatf("reissue: the first start took the released row in %0d trials, %0d of them offered count_before the fence",
+      bench_fail($sformatf("reissue: the first start took the released row in %0d trials, %0d of them offered before the fence",
                            first_got, early_got));
     expire_everything("reissue");
   endtask
@@ -2071,7 +2185,7 @@ module auction_scheduler_tb;
       bench_fail($sformatf("series_mix: event taken at cycle %0d, expected %0d", taken, at));
     wait_starts_done();
     drain("event and start on one edge");
-    expect_closes(closes, 2, "event count_before start");
+    expect_closes(closes, 2, "event before start");
     if (members_of(x) != 4)
       bench_fail($sformatf("series_mix: %0d members after the event and two starts, expected 4", members_of(x)));
 
@@ -2093,7 +2207,7 @@ module auction_scheduler_tb;
     wait_edge(at - 1);
     tbase_value = t0 + 130;
     tbase_time = t0 + 130;
-    drain("event closes count_before expiry");
+    drain("event closes before expiry");
     expect_closes(closes, 1, "close by event, expiry finds it closed");
 
     set_tbase(t0 + 160);
@@ -2157,22 +2271,33 @@ module auction_scheduler_tb;
 
     // expiries issued right after a partial fill of their series
     set_tbase(tbase_value + 300);
-    drain("count_before the fills");
+    drain("before the fills");
     begin
-      int combos[9][4] = '{'{3, 0, 0, 0}, '{3, 0, 2, 0}, '{3, 1, 1, 0}, '{3, 1, 2, 0}, '{3, 2, 2, 0},
-                           '{4, 1, 3, 0}, '{4, 3, 3, 0}, '{4, 3, 3, 5}, '{4, 0, 3, 6}};
+      int combos[7][4] = '{'{3, 0, 0, 0}, '{3, 0, 2, 0}, '{3, 1, 1, 0}, '{3, 1, 2, 0}, '{3, 2, 2, 0},
+                           '{4, 1, 3, 0}, '{4, 3, 3, 0}};
       int trial;
       trial = 0;
       foreach (combos[c])
-        for (int offset = -5; offset <= 0; offset += (offset < -3 ? 1 : 2)) begin
+        for (int offset = -3; offset <= 0; offset++) begin
           fill_then_expiry(pool[16 + trial % 8], combos[c][0], combos[c][1], combos[c][2], offset, combos[c][3]);
           trial++;
         end
     end
 
+    // the same with the members of the series in different rows, and in
+    // banks 2, 3, 0 and 1
+    for (int offset = -3; offset <= -2; offset++) begin
+      layout_fill_expiry('o24, 0, 1, offset);
+      layout_fill_expiry('o24, 0, 3, offset);
+      layout_fill_expiry('o241, 0, 1, offset);
+      layout_fill_expiry('o12, 1, 3, offset);
+      layout_fill_expiry('o4, 1, 3, offset);
+      layout_fill_expiry('o4, 1, 2, offset);
+    end
+
     // members of one series expiring one after another from different rows
     begin
-      int layouts[7] = '{'h01, 'h05, 'h15, 'h09, 'h16, 'h2A, 'h3F};
+      int layouts[7] = '{'o1, 'o11, 'o111, 'o3, 'o24, 'o222, 'o333};
       foreach (layouts[i])
         consecutive_expiries(layouts[i]);
     end
@@ -2228,21 +2353,21 @@ module auction_scheduler_tb;
     int        id;
 
     quiet_links();
-    expire_everything("count_before the cancel");
+    expire_everything("before the cancel");
     wait_cycles(ROW_MARGIN + 40);
     t0 = tbase_value;
-    do a = fresh_series(8'($urandom)); while (model.sets_taken(a) >= 2);
+    a = pick_series();
     open_auction(a, 0, 1000, 10, 20);
     if (member(a, 0).bank != 0 || member(a, 0).row != 0)
       bench_fail("cancel: first auction not in row 0.0");
     for (int i = 0; i < 56; i++) begin
       bit [27:0] p;
-      do p = fresh_series(8'($urandom)); while (p == a || model.sets_taken(p) >= 2);
+      p = pick_series();
       pressure.push_back(p);
       void'(offer_start(make_start(p, 0, 24'd1000, 20'(10 + i), 8'd250)));
       wait_starts_done();
     end
-    set_tbase(t0 + 19);
+    walker_to(t0 + 19);
     drain("cancel setup");
 
     // the close queue fills with the fences held
@@ -2283,7 +2408,7 @@ module auction_scheduler_tb;
     while (model.row_state[0][0] != ROW_RELEASED && cycle < began + 4000)
       @(negedge clk);
     wait_cycles(ROW_MARGIN + 10);
-    do b = fresh_series(8'($urandom)); while (model.sets_taken(b) >= 2);
+    b = pick_series();
     open_auction(b, 1, 2000, 33, 200);
     if (member(b, 0).bank != 0 || member(b, 0).row != 0)
       bench_fail($sformatf("cancel: new auction in row %0d.%0d, expected the freed row 0.0", member(b, 0).bank,
@@ -2304,7 +2429,7 @@ module auction_scheduler_tb;
 
     quiet_links();
     for (int i = 0; i < 12; i++) begin
-      do fodder[i] = fresh_series(8'($urandom)); while (model.sets_taken(fodder[i]) >= 2);
+      fodder[i] = pick_series();
       void'(offer_start(make_start(fodder[i], i % 2, 24'd1000, 20'(40 + i), 8'd240)));
       wait_starts_done();
     end
@@ -2312,14 +2437,14 @@ module auction_scheduler_tb;
     for (int i = 0; i < 24; i++) begin
       bit [27:0] q;
       int        id;
-      do q = fresh_series(8'($urandom)); while (model.sets_taken(q) >= 2);
+      q = pick_series();
       quick.push_back(q);
       id = offer_start(make_start(q, i % 2, 24'd1000, 20'(60 + i), 8'd1));
       if (i % 2 == 0)
         void'(offer_event((i / 2) % 2 ? make_quote(fodder[i / 2], 24'd1000, 24'd0) :
                                         make_quote(fodder[i / 2], 24'd0, 24'd1000)));
       if (i % 3 == 0)
-        void'(offer_start(make_start(fresh_series(8'($urandom)), 0, 24'd1000, 20'd5, 8'(100 + i))));
+        void'(offer_start(make_start(pick_series(), 0, 24'd1000, 20'd5, 8'(100 + i))));
       wait_start(id, taken);
       wait_cycles(i % 7);
       set_tbase(tbase_value + 1 + i % 4);
@@ -2437,14 +2562,14 @@ module auction_scheduler_tb;
       int        id;
       longint    event_edge;
       k = trial / 2 - 4;
-      do x = fresh_series(8'($urandom)); while (model.sets_taken(x) >= 2);
+      x = pick_series();
       v = tbase_value;
       open_auction(x, 0, 1000, 10, 20);
-      set_tbase(v + 19);
+      walker_to(v + 19);
       drain("race setup");
       if (trial % 2 == 0)
         for (int j = 0; j < 6; j++)
-          void'(offer_start(make_start(fresh_series(8'($urandom)), 1, 24'd1000, 20'd5, 8'(200 + j))));
+          void'(offer_start(make_start(pick_series(), 1, 24'd1000, 20'd5, 8'(200 + j))));
       model.series_map[x].race_hold = 1;
       closes = closes_taken;
       at = cycle + 10;
@@ -2534,7 +2659,7 @@ module auction_scheduler_tb;
     if (members_of(abc[0]) != 1 || members_of(abc[1]) != 1 || members_of(abc[2]) != 0)
       bench_fail("collide: three new series of a free set");
 
-    // a full series, and the field error that comes count_before it
+    // a full series, and the field error that comes before it
     for (int j = 0; j < 6; j++)
       void'(offer_start(make_start(pool[0], j % 2, 24'd1000, 20'(30 + j), j == 5 ? 8'd0 : 8'(200 + j))));
     wait_starts_done();
@@ -2585,7 +2710,7 @@ module auction_scheduler_tb;
     check_registers("collide counters");
 
     // every row of every bank taken: 256 series of four, one in each set
-    expire_everything("count_before the fill");
+    expire_everything("before the fill");
     wait_cycles(ROW_MARGIN + 40);
     for (int s = 0; s < 256; s++) begin
       fill[s] = series_in_set(8'(s), 20'($urandom) | 20'h80000);
@@ -2628,7 +2753,7 @@ module auction_scheduler_tb;
         tick = model.open_map[key].tick_hi;
       end
       closes_before = closes_taken;
-      expire_everything("one full slot");
+      expire_everything("one full slot", 15000);
       if (closes_taken - closes_before != 1024)
         bench_fail($sformatf("collide: %0d closes from the full slot, expected 1024", closes_taken - closes_before));
     end
@@ -2691,8 +2816,8 @@ module auction_scheduler_tb;
     drain("two members");
   endtask
 
-  // A RETIRE write on a stale STATUS read (counterexample C1 of the close
-  // link model): the awaited fence arrives first and the next close goes.
+  // A RETIRE write on a stale STATUS read (model checking of the protocol,
+  // section 2.4, C1): the awaited fence arrives first and the next close goes.
   task automatic retire_after_late_fence(bit [27:0] number, bit write_first);
     ahb_response_t response;
     bit [7:0]      tag;
@@ -2738,8 +2863,9 @@ module auction_scheduler_tb;
   endtask
 
   // The host clears fence_timeout right behind a RETIRE write while the
-  // next close times out and loses its fence (counterexample C4). The host
-  // then acts on timed_out and the awaited tag alone.
+  // next close times out and loses its fence (model checking of the
+  // protocol, section 2.4, C4). The host then acts on timed_out and the
+  // awaited tag alone.
   task automatic retire_and_clear(bit [27:0] number, int timeout);
     ahb_response_t response;
     bit [31:0]     value;
@@ -2841,7 +2967,7 @@ module auction_scheduler_tb;
     reg_write(REG_STATUS, 32'h1);
     reg_check(REG_STATUS);
 
-    // a late fence arrives count_before the retire, which is then ignored
+    // a late fence arrives before the retire, which is then ignored
     drop_fences = 1;
     send_event(make_quote(pool[1], 24'd0, 24'd1000), taken);
     wait_in_flight(tag);
@@ -2929,7 +3055,7 @@ module auction_scheduler_tb;
     reg_write(REG_STATUS, 32'h1);
 
     // the book engine answers a retired close late, while the next close is
-    // in flight (counterexample C3): the late fence is ignored
+    // in flight (model checking of the protocol, C3): the late fence is ignored
     reg_write(REG_CONTROL, 32'd40);
     two_member_series(pool[9]);
     fence_mode = FENCE_HOLD;
@@ -2951,8 +3077,8 @@ module auction_scheduler_tb;
     drain("C3");
     reg_write(REG_STATUS, 32'h1);
 
-    // RETIRE on a stale read, the fence landing count_before the write or
-    // while it crosses (counterexample C1)
+    // RETIRE on a stale read, the fence landing before the write or
+    // while it crosses (C1)
     retire_after_late_fence(pool[10], 0);
     retire_after_late_fence(pool[11], 1);
     reg_write(REG_STATUS, 32'h1);
@@ -2966,7 +3092,7 @@ module auction_scheduler_tb;
     if (live_timeouts_only == 0)
       bench_fail("C4: the clear of fence_timeout never met the next close's timeout");
 
-    // duplicate fences 1, 100 and 255 closes late (counterexample C2)
+    // duplicate fences 1, 100 and 255 closes late (C2)
     reg_write(REG_CONTROL, 32'h400);
     begin
       longint ignored_before;
@@ -3072,6 +3198,22 @@ module auction_scheduler_tb;
     if (starts_taken - starts < 20)
       bench_fail("backpressure: starts did not resume after the publisher stall");
 
+    // sustained traffic with fences slower than the close demand: the close
+    // queue fills and the event link stalls, and nothing is lost
+    result_ready_mode = READY_ALWAYS;
+    event_mix = MIX_HEAVY;
+    fence_delay_min = 6;
+    fence_delay_max = 10;
+    start_measure();
+    wait_cycles(3000);
+    measuring = 0;
+    if (event_stalled == 0 || measure_queue_max < CLOSE_QUEUE_ENTRIES / 2)
+      bench_fail($sformatf("backpressure: slow fences left %0d closes waiting at most and stalled %0d events",
+                           measure_queue_max, event_stalled));
+    event_mix = MIX_WORKLOAD;
+    fence_delay_min = 0;
+    fence_delay_max = 2;
+
     // random stalls on every link
     close_ready_mode = READY_RANDOM;
     close_ready_pct = 40;
@@ -3159,7 +3301,7 @@ module auction_scheduler_tb;
       reg_check(REG_COUNTER0 + 4 * CNT_STARTS_ADMITTED);
     end
 
-    // the core reset longer than its minimum, with traffic count_before it
+    // the core reset longer than its minimum, with traffic before it
     traffic_defaults();
     random_events = 1;
     random_starts = 1;

@@ -297,6 +297,15 @@ close link and the publisher keep up. Events are accepted only while the
 close queue has four entries that no earlier event or expiry has reserved.
 Starts are taken only while a result entry can be reserved.
 
+A close queue entry is free when it holds no close and is not reserved.
+``book_evt_ready`` is high in a phase-0 cycle only when four entries were
+free in the phase-2 cycle before it. The expiry of a round is issued only
+when four entries are free besides the four held for a high
+``book_evt_ready``, whether or not an event is offered. A book event
+therefore takes the last four free entries when they were free in the
+phase-2 cycle, and an expiry takes them when they come back at the end of
+that cycle, after ``book_evt_ready`` has been set low for the round.
+
 5.4 Fences and flow control
 ---------------------------
 
@@ -324,11 +333,15 @@ link.
 --------------
 
 Every accepted book event, start and expiry is an operation, and operations
-take effect one at a time in a fixed order. Within a round the side operation
-of the round comes first and the round's book event second. A side operation
-is issued in a phase-0 cycle at least two cycles after its start transferred,
-or after the walker found its auction due. Each operation sees the effects of
-every operation before it.
+take effect one at a time in a fixed order. A book event takes its place in
+that order when it transfers. A start or an expiry takes its place when the
+side lane issues it in a phase-0 cycle. An auction that the walker has found
+due is not yet decided, and its expiry can still be cancelled (section 6.6).
+Within a round the side operation of the round comes first and the book
+event that transfers at the end of the same cycle second. Counting a start's
+transfer edge as edge 0, the start is issued no earlier than in the cycle
+that ends at edge 2. The earliest issue of an expiry is given in section
+6.3. Each operation sees the effects of every operation before it.
 
 6.2 Requests that meet on one resource
 --------------------------------------
@@ -371,10 +384,15 @@ moves to the next slot and expires, one at a time, every auction listed there
 whose expiry tick equals the walker's tick. An auction whose expiry tick lies
 a lap or more ahead stays listed. An admitted auction that is not yet listed
 holds the walker, so that an auction with a window of one tick is never
-passed over. An expiry is decided no sooner than four
-cycles after the timebase that makes it due is sampled. A jump of the
-timebase by any number of ticks is walked slot by slot, so no auction is
-missed.
+passed over. A jump of the timebase by any number of ticks is walked slot by
+slot, so no auction is missed.
+
+An expiry is decided when it is issued (section 6.1). Counting the edge at
+which the timebase that makes an auction due is sampled as edge 0, its
+expiry is issued no earlier than in the cycle that ends at edge 5. A book
+event that transfers at edge 4 or earlier therefore acts before the expiry.
+An expiry is issued later when it waits for the walker, a side slot or close
+queue room.
 
 6.4 Timebase backward step
 --------------------------

@@ -242,11 +242,15 @@ looks at the slot again (interface specification, section 6.6).
 =============================
 
 Queue room is counted in credits. The close queue keeps
-``free = CLOSE_QUEUE_DEPTH - occupied - reserved``. An event is accepted only
-while ``free >= 4``, and an event and an expiry in the same cycle need
-``free >= 8``, the event taking its four first. Each reservation returns its
-unused entries when its closes load, and every reservation loads once, with
-a count of 0 to 4, including that of a refused event.
+``free = CLOSE_QUEUE_DEPTH - occupied - reserved``. The book link's ready for
+a round is registered in the phase-2 cycle before it, from ``free >= 4`` in
+that cycle. The round's expiry is issued in phase 0 with ``free >= 8`` while
+the ready is high, whether or not an event is offered, and with
+``free >= 4`` while it is low. A ready book link therefore keeps its four
+entries, and entries that come back at the end of the phase-2 cycle go to a
+waiting expiry first. Each reservation returns its unused entries when its
+closes load, and every reservation loads once, with a count of 0 to 4,
+including that of a refused event.
 
 The result queue has eight entries. A start reserves one entry when it is
 issued, and a close is loaded into the sequencer's output register only with

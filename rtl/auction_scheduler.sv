@@ -208,6 +208,7 @@ module auction_scheduler #(
   logic             time_backward_pulse;
   logic             wheel_room_one;
   logic             wheel_room_two;
+  logic             wheel_room_next;
   logic             expiry_valid;
   logic [9:0]       expiry_auction;
   logic [27:0]      expiry_series;
@@ -263,7 +264,7 @@ module auction_scheduler #(
     .phase                (phase),
     .clear_busy           (clear_busy),
     .room_event           (room_event),
-    .wheel_room           (wheel_room_one),
+    .wheel_room           (wheel_room_next),
     .book_evt_valid       (book_evt_valid),
     .book_evt_ready       (book_evt_ready),
     .book_evt_data        (book_evt_data),
@@ -507,6 +508,7 @@ module auction_scheduler #(
     .reserve_side        (wheel_reserve),
     .room_one            (wheel_room_one),
     .room_two            (wheel_room_two),
+    .room_next           (wheel_room_next),
     .expiry_valid        (expiry_valid),
     .expiry_auction      (expiry_auction),
     .expiry_series       (expiry_series),

@@ -3,7 +3,8 @@
 // ---------------------------------------------------------------------------
 
 module wheel_engine #(
-  parameter int QUEUE_DEPTH = 8
+  // eight list operations plus the reservations of operations in flight
+  parameter int QUEUE_DEPTH = 12
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -31,6 +32,7 @@ module wheel_engine #(
   input  logic             reserve_side,
   output logic             room_one,
   output logic             room_two,
+  output logic             room_next,
 
   // due auction, offered to the side lane
   output logic             expiry_valid,
@@ -83,6 +85,7 @@ module wheel_engine #(
   logic [PW-1:0]                   queue_tail;
   logic [CW-1:0]                   queue_count;
   logic [CW-1:0]                   queue_used;
+  logic [CW-1:0]                   queue_held;
   logic [1:0]                      member_index;
   logic                            queue_pop;
   logic [54:0]                     push_word;
@@ -219,8 +222,7 @@ module wheel_engine #(
       if (queue_pop)
         queue_head <= (queue_head == PW'(QUEUE_DEPTH - 1)) ? '0 : queue_head + 1'b1;
       queue_count <= queue_count + CW'(push_valid) - CW'(queue_pop);
-      queue_used  <= queue_used + CW'(reserve_event) + CW'(reserve_side) - CW'(queue_pop)
-                   - CW'(operation_done && !push_valid);
+      queue_used  <= queue_held - CW'(queue_pop);
       if (queue_pop)
         member_index <= 2'd0;
       else if (start_queue)
@@ -228,8 +230,16 @@ module wheel_engine #(
     end
   end
 
+  assign queue_held = queue_used + CW'(reserve_event) + CW'(reserve_side) - CW'(operation_done && !push_valid);
+
   assign room_one = (32'(queue_used) + 1 <= QUEUE_DEPTH);
   assign room_two = (32'(queue_used) + 2 <= QUEUE_DEPTH);
+
+  // The book link's ready is registered a cycle ahead, so it takes the room
+  // as of the next edge. An operation that ends in this cycle with no wheel
+  // work has then given its entry back. This cycle's pop is left out because
+  // it waits on the slot memory's read data.
+  assign room_next = (32'(queue_held) + 1 <= QUEUE_DEPTH);
 
   // every push had its room reserved
   always_ff @(posedge clk) begin

@@ -1629,6 +1629,43 @@ module auction_scheduler_tb;
   // Run: latency
   // ---------------------------------------------------------------------------
 
+  // A start of a series issued in the phase-0 cycle at whose end an event of
+  // the series transfers: the event sees the new auction (interface
+  // specification, sections 6.1 and 6.2). Every auction of the series is on
+  // the response's own side, so nothing crosses, whether the event sees the
+  // new auction or not. A sell response at price 0 and a buy response at the
+  // highest price cross any auction of the other side, so a lane that held
+  // terms other than the new auction's would take the response and close the
+  // auction or change its size. The start is offered at several edges before
+  // the event, so that it is issued in the same round, the round before, or
+  // the round after.
+  task automatic start_beside_event();
+    for (int side = 0; side < 2; side++)
+      for (int offset = -8; offset <= 0; offset++) begin
+        bit [27:0] v;
+        longint    at;
+        longint    taken;
+        int        closes;
+        int        id;
+        v = pick_series();
+        open_auction(v, side, side ? 5000 : 500, 10, 200);
+        drain("start beside an event setup");
+        closes = closes_taken;
+        at = next_phase0(cycle + 15);
+        void'(offer_start(make_start(v, side, side ? 24'd500 : 24'd5000, 20'd9, 8'd200), at + offset));
+        id = offer_event(make_response(v, side, side ? 24'd0 : 24'hFFFFFF, 20'd5), at);
+        wait_event(id, taken);
+        if (taken != at)
+          bench_fail($sformatf("start beside an event: event taken at cycle %0d, expected %0d", taken, at));
+        wait_starts_done();
+        drain("start beside an event");
+        expect_closes(closes, 0, $sformatf("start %0d cycles before a response of its own side", -offset));
+        if (members_of(v) != 2 || member(v, 1).limit != (side ? 500 : 5000))
+          bench_fail($sformatf("start beside an event: the new auction is not open (offset %0d)", offset));
+        close_series(v);
+      end
+  endtask
+
   task automatic run_latency();
     longint taken;
     longint edges[4];
@@ -1838,6 +1875,7 @@ module auction_scheduler_tb;
       drain("prices that cross");
       expect_closes(closes, 8, "events that cross at their own prices");
     end
+    start_beside_event();
     print_latency = 1;
   endtask
 
@@ -2419,6 +2457,173 @@ module auction_scheduler_tb;
       bench_fail("cancel: the new auction in the freed row was closed");
   endtask
 
+  // Lets one held fence go, so that exactly one close leaves the queue. With
+  // a phase, the fence is sampled in a cycle of that phase.
+  task automatic release_one_fence(int settle, int phase = -1);
+    longint   due;
+    int       waited;
+    bit [7:0] tag;
+    waited = 0;
+    while (held_fences.size() == 0 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (held_fences.size() == 0) begin
+      bench_fail("no close waits for its fence");
+      return;
+    end
+    tag = held_fences.pop_front();
+    due = phase < 0 ? cycle + 1 : next_phase0(cycle + 3) + phase;
+    injected_fences.push_back('{due: due, tag: tag});
+    wait_cycles(settle);
+  endtask
+
+  // Series of one auction each in bank 0, for events that fill the close queue
+  task automatic open_pressure(int count, ref bit [27:0] pressure[$]);
+    for (int i = 0; i < count; i++) begin
+      bit [27:0] p;
+      p = pick_series();
+      pressure.push_back(p);
+      void'(offer_start(make_start(p, 0, 24'd1000, 20'(10 + i), 8'd250)));
+      wait_starts_done();
+    end
+  endtask
+
+  // Fills the close queue with the fences held, then lets fences go one at a
+  // time until every pressure event is in and four entries are free. Events
+  // are then accepted, and an expiry, which needs four entries besides those
+  // held for book_evt_ready, waits.
+  task automatic leave_four_free(ref bit [27:0] pressure[$], input int count);
+    int waited;
+    fence_mode = FENCE_HOLD;
+    for (int i = 0; i < count; i++)
+      void'(offer_event(make_quote(pressure[i], 24'd0, 24'd1000)));
+    waited = 0;
+    while (event_ready_low_run < 60 && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (event_ready_low_run < 60)
+      bench_fail("pressure events did not fill the close queue");
+    while (event_busy || event_requests.size() != 0)
+      release_one_fence(30);
+    release_one_fence(30);
+  endtask
+
+  // Three auctions of different series share one wheel slot. The first two
+  // fall due and wait for close queue room, so the walker cannot follow the
+  // list to the third, which an event then closes. The walker must drop the
+  // third and read the slot again, and the two expiries act once the fences
+  // return.
+  task automatic follow_withdrawn();
+    bit [27:0] listed[3];
+    bit [27:0] pressure[$];
+    longint    t0;
+    longint    taken;
+    int        id;
+
+    quiet_links();
+    expire_everything("before the withdrawn follow");
+    t0 = tbase_value;
+    for (int i = 0; i < 3; i++) begin
+      listed[i] = pick_series();
+      open_auction(listed[i], 0, 1000, 10 + i, 20);
+    end
+    open_pressure(50, pressure);
+    walker_to(t0 + 19);
+    drain("withdrawn follow setup");
+    leave_four_free(pressure, 50);
+
+    model.series_map[listed[2]].race_hold = 1;
+    tbase_value = t0 + 20;
+    tbase_time = tbase_value;
+    wait_cycles(40);
+    id = next_request_id++;
+    event_requests.push_back('{data: make_quote(listed[2], 24'd0, 24'd1000), offer_edge: 0, race: EVENT_HOLD, id: id});
+    wait_event(id, taken);
+    wait_cycles(40);
+    release_fences();
+    drain("withdrawn follow");
+    foreach (listed[i])
+      if (members_of(listed[i]) != 0)
+        bench_fail($sformatf("withdrawn follow: auction %0d of the slot still open", i));
+  endtask
+
+  // An expiry waits for close queue room when an event closes its auction
+  // (interface specification, section 6.6). The queue is then kept full, one
+  // pressure event for every fence, until the auction's own close has been
+  // acknowledged and a new auction of the same series has taken the freed
+  // row. Only then does room come back. An expiry that was not cancelled
+  // would now find the new auction in its row and close it. Room that comes
+  // back at the end of a phase-2 cycle goes to an expiry, not to the waiting
+  // event (interface specification, section 5.3), so an uncancelled expiry
+  // could issue early and find nothing. The fences are therefore sampled in
+  // cycles of one phase, and each of the three phases is run.
+  task automatic cancel_before_reuse(int phase);
+    bit [27:0] x;
+    bit [27:0] pressure[$];
+    longint    t0;
+    longint    taken;
+    longint    began;
+    int        id;
+
+    quiet_links();
+    expire_everything("before the cancel and reuse");
+    wait_cycles(ROW_MARGIN + 40);
+    t0 = tbase_value;
+    x = pick_series();
+    open_auction(x, 0, 1000, 10, 20);
+    if (member(x, 0).bank != 0 || member(x, 0).row != 0)
+      bench_fail("cancel and reuse: first auction not in row 0.0");
+    open_pressure(110, pressure);
+    walker_to(t0 + 19);
+    drain("cancel and reuse setup");
+    leave_four_free(pressure, 50);
+
+    // the auction falls due; its expiry waits for room
+    model.series_map[x].race_hold = 1;
+    tbase_value = t0 + 20;
+    tbase_time = tbase_value;
+    wait_cycles(40);
+
+    // an event closes it meanwhile
+    id = next_request_id++;
+    event_requests.push_back('{data: make_quote(x, 24'd0, 24'd1000), offer_edge: 0, race: EVENT_HOLD, id: id});
+    wait_event(id, taken);
+
+    // every fence lets one more pressure event in, up to the auction's own close
+    for (int i = 50; i < pressure.size(); i++)
+      void'(offer_event(make_quote(pressure[i], 24'd0, 24'd1000)));
+    began = cycle;
+    while (!(model.in_flight_valid && model.in_flight.auction.series == x) && cycle < began + 20000)
+      release_one_fence(30, phase);
+    if (!(model.in_flight_valid && model.in_flight.auction.series == x))
+      bench_fail("cancel and reuse: the close of the auction never sent");
+    if (!event_busy)
+      bench_fail("cancel and reuse: pressure events ran out before the close of the auction");
+    release_one_fence(30);
+
+    // the row comes back and the series takes it again, with the queue still full
+    began = cycle;
+    while (model.row_state[0][0] != ROW_RELEASED && cycle < began + 2000)
+      @(negedge clk);
+    wait_cycles(ROW_MARGIN + 10);
+    open_auction(x, 1, 2000, 33, 200);
+    if (member(x, 0).bank != 0 || member(x, 0).row != 0)
+      bench_fail($sformatf("cancel and reuse: new auction in row %0d.%0d, expected the freed row 0.0",
+                           member(x, 0).bank, member(x, 0).row));
+    if (event_ready_low_run < ROW_MARGIN)
+      bench_fail("cancel and reuse: the close queue had room before the row was taken again");
+
+    // room comes back
+    release_fences();
+    drain("cancel and reuse");
+    wait_cycles(200);
+    if (members_of(x) != 1 || member(x, 0).limit != 2000)
+      bench_fail("cancel and reuse: the new auction in the freed row was closed");
+    close_series(x);
+  endtask
+
   // Starts with a window of one tick while the timebase jumps right after
   // each is taken, with appends and unlinks queued around them: the walker
   // must not pass an auction that is admitted but not yet listed.
@@ -2594,6 +2799,9 @@ module auction_scheduler_tb;
       bench_fail("race: the expiry never acted first");
     for (int offset = 0; offset < 4; offset++)
       cancel_waiting_expiry(offset);
+    follow_withdrawn();
+    for (int phase = 0; phase < 3; phase++)
+      cancel_before_reuse(phase);
     window_one_jumps();
 
     // a step of bits [31:16] alone back is flagged too
@@ -3092,6 +3300,23 @@ module auction_scheduler_tb;
     if (live_timeouts_only == 0)
       bench_fail("C4: the clear of fence_timeout never met the next close's timeout");
 
+    // a close in flight for more than 2^16 cycles with the timeout off; the
+    // largest timeout is then already reached
+    reg_write(REG_CONTROL, 32'd0);
+    fence_mode = FENCE_HOLD;
+    send_event(make_quote(pool[5], 24'd0, 24'd1000), taken);
+    wait_in_flight(tag);
+    wait_cycles(66000);
+    expect_timed_out(0, "close in flight 66,000 cycles with the timeout off");
+    reg_write(REG_CONTROL, 32'hFFFF);
+    wait_cycles(20);
+    expect_timed_out(1, "timeout of 0xFFFF set after 66,000 cycles in flight");
+    reg_check(REG_COUNTER0 + 4 * CNT_FENCE_TIMEOUTS);
+    release_fences();
+    drain("long wait with the timeout off");
+    reg_write(REG_STATUS, 32'h1);
+    reg_check(REG_STATUS);
+
     // duplicate fences 1, 100 and 255 closes late (C2)
     reg_write(REG_CONTROL, 32'h400);
     begin
@@ -3128,6 +3353,65 @@ module auction_scheduler_tb;
   // ---------------------------------------------------------------------------
   // Run: backpressure
   // ---------------------------------------------------------------------------
+
+  // A start result and a close result pushed in one cycle while the
+  // publisher stalls, at every place in the result buffer. Each trial puts a
+  // refused start's result in the publisher register, then offers a second
+  // refused start and lets the fence of the close in flight arrive at a
+  // chosen lag. Each trial queues exactly two results, and seven trials at
+  // one lag move through all the buffer's places.
+  task automatic result_pairs();
+    bit [27:0] closing[$];
+    bit [27:0] other;
+    int        next;
+
+    quiet_links();
+    drain("before the result pairs");
+    for (int i = 0; i < 28; i++) begin
+      bit [27:0] number;
+      number = pick_series();
+      closing.push_back(number);
+      for (int j = 0; j < 4; j++)
+        void'(offer_start(make_start(number, 0, 24'd1000, 20'(20 + j), 8'd250)));
+      wait_starts_done();
+    end
+    other = pick_series();
+    drain("result pairs setup");
+
+    fence_mode = FENCE_HOLD;
+    next = 0;
+    for (int lag = -2; lag <= 12; lag++)
+      for (int trial = 0; trial < 7; trial++) begin
+        bit [7:0] tag;
+        longint   at;
+        int       waited;
+        if (held_fences.size() == 0 && model.event_queue.size() == 0)
+          void'(offer_event(make_quote(closing[next++], 24'd0, 24'd1000)));
+        waited = 0;
+        while (held_fences.size() == 0 && waited < 400) begin
+          @(negedge clk);
+          waited++;
+        end
+        if (held_fences.size() == 0) begin
+          bench_fail("result pairs: no close in flight");
+          break;
+        end
+        tag = held_fences.pop_front();
+        result_ready_mode = READY_LOW;
+        void'(offer_start(make_start(other, 0, 24'd1000, 20'd5, 8'd0)));
+        wait_cycles(12);
+        at = next_phase0(cycle + 3);
+        void'(offer_start(make_start(other, 1, 24'd1000, 20'd6, 8'd0), at));
+        injected_fences.push_back('{due: at + lag, tag: tag});
+        wait_cycles(lag + 30);
+        result_ready_mode = READY_ALWAYS;
+        wait_cycles(12);
+      end
+    release_fences();
+    drain("result pairs");
+    for (int i = next; i < closing.size(); i++)
+      close_series(closing[i]);
+  endtask
 
   task automatic run_backpressure();
     longint v;
@@ -3223,6 +3507,7 @@ module auction_scheduler_tb;
     wait_cycles(4000);
     stop_traffic();
     drain("random stalls");
+    result_pairs();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3455,6 +3740,30 @@ module auction_scheduler_tb;
       reg_check(REG_CONTROL);
       reg_check(REG_ID);
     end
+
+    // a write whose address phase follows the fall of rst_n by zero to five
+    // fabric cycles meets the core reset and ends with ERROR
+    for (int lead = 0; lead < 5; lead++)
+      for (int part = 0; part < 4; part++) begin
+        @(negedge hclk);
+        #(0.2 + 0.3 * real'(part));
+        rst_n = 0;
+        fork
+          begin
+            #(20.0);
+            rst_n = 1;
+          end
+        join_none
+        repeat (lead) @(negedge hclk);
+        ticket = ahb_issue(1, REG_CONTROL, 32'h0555, 3'd2, 2'b10);
+        ahb_wait(ticket, response);
+        if (!response.error)
+          bench_fail($sformatf("write %0d fabric cycles after the fall of rst_n ended OKAY", lead));
+        wait (rst_n == 1);
+        wait_cycles(4);
+        wait_edge(reset_rise_edge + 264);
+        reg_check(REG_CONTROL);
+      end
     stop_traffic();
   endtask
 
@@ -3836,7 +4145,12 @@ module auction_scheduler_tb;
       hclk_offset_ns -= 2.0;
 
     // watchdog
-    limit_ns = test == "workload" || test == "series_mix" ? 60000.0 : 40000.0;
+    case (test)
+      "workload", "series_mix", "backpressure": limit_ns = 60000.0;
+      "timebase":                               limit_ns = 80000.0;
+      "fences":                                 limit_ns = 140000.0;
+      default:                                  limit_ns = 40000.0;
+    endcase
     fork
       begin
         #(limit_ns);

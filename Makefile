@@ -29,7 +29,9 @@ OR_COMMON := $(SETUP) flow/util.tcl flow/libraries.tcl $(SDC) $(PLATFORM)
 
 .PHONY: all platform synth floorplan place_global place image ci-flow \
         check-floorplan check-vt check-withdrawn check-floorplan-fails \
-        cts route finish eco signoff clean FORCE
+        check-vt-fails check-skew check-skew-final check-skew-fails \
+        check-scan check-scan-fails check-four-state check-four-state-fails \
+        cts grt route eco finish signoff clean FORCE
 
 all: place image
 
@@ -87,7 +89,7 @@ $(OUT)/place_global.odb: $(STAMPS)/place_global
 place: $(OUT)/place.odb
 
 $(STAMPS)/place: FORCE $(OUT)/place_global.odb
-	@$(STAMP) $@ $(OUT)/place_global.odb flow/place.tcl $(OR_COMMON)
+	@$(STAMP) $@ $(OUT)/place_global.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl $(OR_COMMON)
 
 $(OUT)/place.odb: $(STAMPS)/place
 	@mkdir -p $(LOGS)
@@ -96,12 +98,70 @@ $(OUT)/place.odb: $(STAMPS)/place
 	@tail -1 $(LOGS)/place.log
 
 # ---------------------------------------------------------------------------
+# Clock trees, routing, ECO and final views
+# ---------------------------------------------------------------------------
+cts: $(OUT)/cts.odb
+
+$(STAMPS)/cts: FORCE $(OUT)/place.odb
+	@$(STAMP) $@ $(OUT)/place.odb flow/cts.tcl flow/auction_scheduler/clock.tcl $(OR_COMMON)
+
+$(OUT)/cts.odb: $(STAMPS)/cts
+	@mkdir -p $(LOGS)
+	$(TIME) $(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || { grep -E "ERROR|Error" $(LOGS)/cts.log; exit 1; }
+	@grep -E "FLW-0050|^worst slack|^tns|Design area" $(LOGS)/cts.log
+	@tail -1 $(LOGS)/cts.log
+
+grt: $(OUT)/grt.odb
+
+$(STAMPS)/grt: FORCE $(OUT)/cts.odb
+	@$(STAMP) $@ $(OUT)/cts.odb flow/grt.tcl $(OR_COMMON)
+
+$(OUT)/grt.odb: $(STAMPS)/grt
+	@mkdir -p $(LOGS)
+	$(TIME) $(OPENROAD) flow/grt.tcl > $(LOGS)/grt.log 2>&1 || { grep -E "ERROR|Error" $(LOGS)/grt.log; exit 1; }
+	@grep -E "FLW-0050|^worst slack|^tns|Design area|Total overflow" $(LOGS)/grt.log
+	@tail -1 $(LOGS)/grt.log
+
+route: $(OUT)/route.odb
+
+$(STAMPS)/route: FORCE $(OUT)/grt.odb
+	@$(STAMP) $@ $(OUT)/grt.odb flow/route.tcl $(OR_COMMON)
+
+$(OUT)/route.odb: $(STAMPS)/route
+	@mkdir -p $(LOGS)
+	$(TIME) $(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || { grep -E "ERROR|Error" $(LOGS)/route.log; exit 1; }
+	@grep -E "violations|^worst slack|^tns" $(LOGS)/route.log | tail -6
+	@tail -1 $(LOGS)/route.log
+
+eco: $(OUT)/eco.odb
+
+$(STAMPS)/eco: FORCE $(OUT)/route.odb
+	@$(STAMP) $@ $(OUT)/route.odb flow/eco.tcl $(OR_COMMON)
+
+$(OUT)/eco.odb: $(STAMPS)/eco
+	@mkdir -p $(LOGS)
+	$(TIME) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { grep -E "ERROR|Error" $(LOGS)/eco.log; exit 1; }
+	@grep -E "violations|^worst slack|^tns" $(LOGS)/eco.log | tail -6
+	@tail -1 $(LOGS)/eco.log
+
+finish: $(OUT)/final.gds
+
+$(STAMPS)/finish: FORCE $(OUT)/eco.odb
+	@$(STAMP) $@ $(OUT)/eco.odb flow/finish.tcl scripts/stream_gds.sh $(OR_COMMON)
+
+$(OUT)/final.gds: $(STAMPS)/finish
+	@mkdir -p $(LOGS)
+	$(TIME) $(OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || { grep -E "ERROR|Error" $(LOGS)/finish.log; exit 1; }
+	$(TIME) scripts/stream_gds.sh $(OUT) > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@ls -l $@
+
+# ---------------------------------------------------------------------------
 # Layout picture
 # ---------------------------------------------------------------------------
 image: $(OUT)/place.png
 
-$(OUT)/place.png: $(OUT)/place.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail -5 $(LOGS)/image.log; exit 1; }
+$(OUT)/%.png: $(OUT)/%.odb flow/image.tcl
+	STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(LOGS)/image_$*.log 2>&1 || { tail -5 $(LOGS)/image_$*.log; exit 1; }
 	@echo "picture: $@"
 
 # ---------------------------------------------------------------------------
@@ -118,8 +178,36 @@ CHECK_DB ?= $(OUT)/place_global.odb
 check-floorplan: $(CHECK_DB)
 	FLOORPLAN_DB=$(OUT)/floorplan.odb PLACED_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
-check-vt: $(OUT)/place.odb
-	DB=$(OUT)/place.odb $(OPENROAD) scripts/check_vt.tcl
+VT_DB ?= $(OUT)/place.odb
+
+check-vt: $(VT_DB)
+	DB=$(VT_DB) $(OPENROAD) scripts/check_vt.tcl
+
+# The SLVT check must reject a copy with half of its cells SLVT.
+check-vt-fails: $(OUT)/place.odb
+	@mkdir -p $(OUT)/bad
+	@$(OPENROAD) tests/cases/flow_vt_bad.tcl > $(OUT)/bad/vt_edit.log 2>&1 || { tail -5 $(OUT)/bad/vt_edit.log; exit 1; }
+	@if DB=$(OUT)/bad/place_vt.odb $(OPENROAD) scripts/check_vt.tcl > $(OUT)/bad/vt_check.log 2>&1; then \
+	  echo "error: the check passed a bad SLVT share"; exit 1; \
+	fi
+	@grep -E "FAIL" $(OUT)/bad/vt_check.log
+
+# Skew and insertion delay, on the tree's placement estimate or, on the
+# final database, on its extracted parasitics.
+check-skew: $(OUT)/cts.odb
+	DB=$(OUT)/cts.odb $(OPENROAD) scripts/clock_skew.tcl
+
+check-skew-final: $(OUT)/final.gds
+	DB=$(OUT)/final.odb SPEF_SS=$(OUT)/final.spef SPEF_FF=$(OUT)/final.spef $(OPENROAD) scripts/clock_skew.tcl
+
+# The skew check must reject a tree with one register on the root net.
+check-skew-fails: $(OUT)/cts.odb
+	@mkdir -p $(OUT)/bad
+	@$(OPENROAD) tests/cases/flow_skew_bad.tcl > $(OUT)/bad/skew_edit.log 2>&1 || { tail -5 $(OUT)/bad/skew_edit.log; exit 1; }
+	@if DB=$(OUT)/bad/cts_skew.odb $(OPENROAD) scripts/clock_skew.tcl > $(OUT)/bad/skew_check.log 2>&1; then \
+	  echo "error: the check passed a bad clock tree"; exit 1; \
+	fi
+	@grep -E "FAIL" $(OUT)/bad/skew_check.log
 
 # The withdrawn SRAM must stop the build: this passes only when the
 # floorplan stage fails to link a netlist that names fakeram_256x128.
@@ -131,6 +219,20 @@ check-withdrawn: $(PLATFORM)
 	fi
 	@grep -E "fakeram_256x128" $(OUT)/withdrawn/floorplan.log | grep -E "ERROR|Error" \
 	  || { echo "error: the build failed for another reason"; tail -5 $(OUT)/withdrawn/floorplan.log; exit 1; }
+
+# Gate-level checks of the final netlist: a scan flush through all eight
+# chains and a four-state run of the reset, each with a copy that must fail.
+check-scan: $(OUT)/final.gds
+	CHECK_DIR=$(OUT)/checks/scan_flush scripts/scan_flush.sh $(OUT)/final.v $(OUT)/scan_chains.txt
+
+check-scan-fails: $(OUT)/final.gds
+	CHECK_DIR=$(OUT)/checks/scan_flush_fails tests/cases/gate_scan_fails.sh $(OUT)/final.v $(OUT)/scan_chains.txt
+
+check-four-state: $(OUT)/final.gds
+	CHECK_DIR=$(OUT)/checks/four_state scripts/four_state.sh $(OUT)/final.v
+
+check-four-state-fails: $(OUT)/final.gds
+	CHECK_DIR=$(OUT)/checks/four_state_fails tests/cases/gate_four_state_fails.sh $(OUT)/final.v
 
 # The floorplan check must reject a floorplan that breaks the plan: this
 # passes only when check_floorplan.tcl fails on the edited copy.
@@ -147,9 +249,30 @@ check-floorplan-fails: $(OUT)/floorplan.odb
 # ---------------------------------------------------------------------------
 # Later stages
 # ---------------------------------------------------------------------------
-cts route finish eco signoff:
-	@echo "$@: not written yet"
-	@exit 1
+# Everything from a clean checkout to GDS, then the sign-off command and the
+# project's own checks, each with its log under $(OUT)/signoff_logs. All
+# run even when one fails; the target fails if any did.
+PROJECT_CHECKS := check-cells check-withdrawn check-floorplan check-floorplan-fails \
+                  check-vt check-vt-fails check-skew-final check-skew-fails \
+                  check-scan check-scan-fails check-four-state check-four-state-fails
+
+signoff: $(OUT)/final.gds
+	@mkdir -p $(OUT)/signoff_logs
+	@status=0; \
+	if signoff run signoff/$(DESIGN).toml > $(OUT)/signoff_logs/signoff.log 2>&1; then \
+	  echo "signoff: $$(tail -1 $(OUT)/signoff_logs/signoff.log)"; \
+	else \
+	  echo "signoff: $$(tail -1 $(OUT)/signoff_logs/signoff.log)"; status=1; \
+	fi; \
+	for check in $(PROJECT_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check CHECK_DB=$(OUT)/final.odb VT_DB=$(OUT)/final.odb \
+	       > $(OUT)/signoff_logs/$$check.log 2>&1; then \
+	    echo "pass  $$check"; \
+	  else \
+	    echo "FAIL  $$check"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(OUT)

@@ -1,17 +1,31 @@
 # ---------------------------------------------------------------------------
-# eco.tcl: auction scheduler timing ECO on the routed database
+# eco.tcl: timing ECO round on the routed database
 # ---------------------------------------------------------------------------
-# Block steps of one ECO round. The routed database and the stage script
-# that sources this file do not exist yet, so make eco stops.
+# With extracted parasitics, setup at SS and hold at FF are checked against
+# zero. A database that meets both is passed on unchanged; otherwise one
+# repair round runs with the router open and only new or resized cells move.
+source flow/auction_scheduler/setup.tcl
+source flow/util.tcl
+set_thread_count $threads
 
-# ---------------------------------------------------------------------------
-# Database and extracted parasitics
-# ---------------------------------------------------------------------------
 read_db $out_dir/route.odb
 source flow/libraries.tcl
-read_sdc $sdc_func
-read_spef -corner ss $out_dir/route_ss.spef
-read_spef -corner ff $out_dir/route_ff.spef
+set ::clock_tree_built 1
+read_constraints $sdc_func
+read_spef -corner ss $out_dir/route.spef
+read_spef -corner ff $out_dir/route.spef
+set_dont_use $dont_use_place
+
+set reports $out_dir/reports
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack  [sta::worst_slack_cmd min]
+utl::info FLW 90 [format "routed: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  utl::info FLW 91 "timing met on the routed database, no ECO round"
+  write_db $out_dir/eco.odb
+  exit
+}
 
 # ---------------------------------------------------------------------------
 # Repair with the router open
@@ -33,11 +47,29 @@ foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
 global_route -end_incremental
-detailed_route
 
 # ---------------------------------------------------------------------------
-# Fill and supplies
+# Fill and route
 # ---------------------------------------------------------------------------
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L}
+filler_placement $fill_cells
 global_connect
+check_placement -verbose
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clk_routing_layer-$max_routing_layer
+detailed_route -output_drc $reports/eco_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/eco_antenna.rpt
 write_db $out_dir/eco.odb
+
+# ---------------------------------------------------------------------------
+# Extracted timing after the round
+# ---------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/eco.spef
+read_spef -corner ss $out_dir/eco.spef
+read_spef -corner ff $out_dir/eco.spef
+report_checks -path_delay max -corner ss -group_path_count 5 -digits 1 > $reports/eco_setup_ss.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $reports/eco_hold_ff.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

@@ -7,13 +7,19 @@ set_thread_count $threads
 
 read_db $out_dir/place_global.odb
 source flow/libraries.tcl
+
+set reports $out_dir/reports
+file mkdir $reports
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+source flow/scan_stitch.tcl
+
 read_constraints $sdc_func
 check_constrained
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_place
-
-set reports $out_dir/reports
-file mkdir $reports
 
 # ---------------------------------------------------------------------------
 # Electrical repair
@@ -23,8 +29,10 @@ foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
   repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$port] 0]
 }
 
-# scan_en gets its tree first; slew and capacitance repair follow.
+# scan_en gets its tree first, then every port that switches gets its own
+# buffer; slew and capacitance repair follow.
 source flow/scan_enable_tree.tcl
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design
 detailed_placement

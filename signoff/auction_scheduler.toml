@@ -48,6 +48,40 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "the core reset is asynchronous and enters through a two-flop synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_host_interface.request", "u_host_interface.acknowledge"]
+reason = "four-phase request and acknowledge of a register access, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["reset_sync_n"]
+reason = "the core-in-reset flag reaches the fabric clock through a two-flop synchronizer, so that an access meeting a core reset ends with ERROR"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host_interface.bundle_address", "u_host_interface.bundle_write", "u_host_interface.bundle_data"]
+reason = "the access bundle is held from the request until its acknowledge, and the core takes it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host_interface.response_data"]
+reason = "read data is held from the acknowledge until the next request, and the fabric side takes it only after the synchronized acknowledge"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "ahb_htrans[0]"]
+reason = "no register has writable bits above bit 15, and only htrans[1] tells an active transfer (NONSEQ, SEQ) from IDLE and BUSY"
+
+[[allow]]
+what   = "constant_output"
+names  = ["book_cls_data[49]", "book_cls_data[50]", "book_cls_data[51]", "book_cls_data[52]", "book_cls_data[53]", "book_cls_data[54]", "book_cls_data[55]", "book_cls_data[56]", "book_cls_data[57]", "book_cls_data[58]", "book_cls_data[59]", "book_cls_data[60]", "book_cls_data[61]", "book_cls_data[62]", "book_cls_data[63]", "pub_res_data[4]"]
+reason = "bits 63 to 49 of a close are zero, and the highest bit of a result's code is zero since codes and close reasons run from 0 to 3 (interface specification, sections 3.3 and 3.4)"
+
 # ---------------------------------------------------------------------------
 # Scan, added after placement
 # ---------------------------------------------------------------------------

@@ -1,9 +1,6 @@
 # ---------------------------------------------------------------------------
 # clock.tcl: auction scheduler clock trees and post-tree repair
 # ---------------------------------------------------------------------------
-# Block steps of the clock tree stage. The stage script that reads place.odb
-# and sources this file is not written yet, so make cts stops.
-
 # ---------------------------------------------------------------------------
 # Tree wires and buffers
 # ---------------------------------------------------------------------------
@@ -28,17 +25,25 @@ foreach inst [[ord::get_db_block] getInsts] {
 # ---------------------------------------------------------------------------
 # Trees
 # ---------------------------------------------------------------------------
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+# The tree is LVT. The tree builder cannot find the masters of its dummy
+# loads with two corners loaded (CTS-0118), so it balances without them.
+set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+clock_tree_synthesis -dont_use_dummy_load -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -apply_ndr none
 repair_clock_nets
+unset_dont_use $slvt_cells
+set_dont_use $dont_use_place
 
-# Each SRAM takes the leaf net of the clk buffer nearest its clock pin
+# Each SRAM takes the leaf net of the nearest buffer of the ungated register
+# tree (clk_regs). The leaves named after clk itself drive the clock gates
+# and arrive some 150 ps earlier.
 foreach {pin root_net} $sram_clock_pins {
   lassign [$pin getAvgXY] found x y
   set nearest ""
   set best 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
+    if {![regexp {^clkbuf_leaf_[0-9]+_clk_regs$} [$inst getName]]} continue
     set output [$inst findITerm Y]
     if {[$output getNet] eq "NULL"} continue
     lassign [$inst getLocation] bx by
@@ -48,7 +53,11 @@ foreach {pin root_net} $sram_clock_pins {
       set best $distance
     }
   }
+  if {$nearest eq ""} {
+    utl::error FLW 80 "no clk leaf buffer found for [[$pin getInst] getName]"
+  }
   $pin connect $nearest
+  utl::info FLW 81 "[[$pin getInst] getName] clocked from [$nearest getName], [expr {$best / 1000.0}] um away"
 }
 
 # ---------------------------------------------------------------------------

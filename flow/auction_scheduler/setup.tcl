@@ -91,3 +91,15 @@ set hold_margin_ps      5
 set min_routing_layer      M2
 set max_routing_layer      M7
 set min_clk_routing_layer  M4
+
+#                          layer  adjustment
+set routing_adjustment {
+                           M2     0.50
+                           M3     0.40
+                           M4     0.30
+                           M5     0.30
+                           M6     0.20
+                           M7     0.20
+}
+set fill_cells  {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+                 FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,28 @@
+# ---------------------------------------------------------------------------
+# finish.tcl: final database, DEF, netlist and picture
+# ---------------------------------------------------------------------------
+source flow/auction_scheduler/setup.tcl
+source flow/util.tcl
+set_thread_count $threads
+
+read_db $out_dir/eco.odb
+check_supplies
+check_placement -verbose
+
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+
+# Fill and taps have no logic view.
+set physical {}
+foreach master [concat $fill_cells $tap_cell] {
+  lappend physical $master
+}
+write_verilog -remove_cells $physical $out_dir/final.v
+file copy -force $out_dir/reports/scan_chains.txt $out_dir/scan_chains.txt
+
+# ---------------------------------------------------------------------------
+# Extraction for the project's own checks
+# ---------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/final.spef

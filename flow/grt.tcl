@@ -1,0 +1,65 @@
+# ---------------------------------------------------------------------------
+# grt.tcl: global routing and repair on routed estimates
+# ---------------------------------------------------------------------------
+source flow/auction_scheduler/setup.tcl
+source flow/util.tcl
+set_thread_count $threads
+
+read_db $out_dir/cts.odb
+source flow/libraries.tcl
+set ::clock_tree_built 1
+read_constraints $sdc_func
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_place
+
+set reports $out_dir/reports
+file mkdir $reports
+
+# ---------------------------------------------------------------------------
+# Layers and capacity
+# ---------------------------------------------------------------------------
+# M8 and M9 carry the supply mesh only.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clk_routing_layer-$max_routing_layer
+foreach {layer adjustment} $routing_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_macro_extension 2
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ---------------------------------------------------------------------------
+# Repair with routed estimates
+# ---------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
+
+lassign [slvt_share] slvt cells
+utl::info FLW 50 [format "SLVT cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+
+# ---------------------------------------------------------------------------
+# Reports and database
+# ---------------------------------------------------------------------------
+check_placement -verbose
+report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/grt_setup_ss.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/grt_hold_ff.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.rpt
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_design_area
+write_db $out_dir/grt.odb

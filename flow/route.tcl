@@ -1,0 +1,51 @@
+# ---------------------------------------------------------------------------
+# route.tcl: fill, detailed routing and extraction
+# ---------------------------------------------------------------------------
+source flow/auction_scheduler/setup.tcl
+source flow/util.tcl
+set_thread_count $threads
+
+read_db $out_dir/grt.odb
+source flow/libraries.tcl
+set ::clock_tree_built 1
+read_constraints $sdc_func
+
+set reports $out_dir/reports
+file mkdir $reports
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+# Every row is filled ahead of routing, so that the router sees the fill
+# cells' rails and no decap lands beside a finished wire.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clk_routing_layer-$max_routing_layer
+detailed_route -output_drc $reports/route_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/antenna.rpt
+
+# ---------------------------------------------------------------------------
+# Database, then extraction
+# ---------------------------------------------------------------------------
+# The database is written before extraction, which drops the router's
+# patches.
+write_db $out_dir/route.odb
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/route.spef
+read_spef -corner ss $out_dir/route.spef
+read_spef -corner ff $out_dir/route.spef
+report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/route_setup_ss.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/route_hold_ff.rpt
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1

@@ -24,7 +24,7 @@ LOGS     := $(OUT)/logs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 SETUP     := flow/$(DESIGN)/setup.tcl
-SDC       := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
+SDC       := constraints/common.sdc constraints/func.sdc constraints/flow.sdc constraints/shift.sdc
 OR_COMMON := $(SETUP) flow/util.tcl flow/libraries.tcl $(SDC) $(PLATFORM)
 
 .PHONY: all platform synth floorplan place_global place image ci-flow \

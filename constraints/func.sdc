@@ -55,9 +55,7 @@ set_output_delay {*}$fabric -min 0    $ahb_outputs
 # Scan (south)
 # ---------------------------------------------------------------------------
 # Chains 0 to 6 hold core clock flops and chain 7 the fabric clock flops.
-# scan_en stays free in this mode, so that the flow also repairs the shift
-# paths. It is timed against clk, and its paths into the fabric clock flops
-# are held by the crossing bound.
+# The ports keep their budgets, timed against clk.
 set core_scan_inputs  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay  {*}$core -max 500 $core_scan_inputs
@@ -69,3 +67,9 @@ set_input_delay  {*}$fabric -max 1000 [get_ports {scan_in[7]}]
 set_input_delay  {*}$fabric -min 0    [get_ports {scan_in[7]}]
 set_output_delay {*}$fabric -max 1000 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric -min 0    [get_ports {scan_out[7]}]
+
+# scan_en is low in functional operation; the shift mode times the chains.
+# The flow's own constraints leave it free (flow.sdc).
+if {![info exists scan_enable_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}

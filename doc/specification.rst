@@ -569,8 +569,17 @@ The project's scripts cover the rest, as follows.
    SLVT share                                 at most 32% of cells
    scan shift simulation                      a pattern shifts through all eight chains
    four-state simulation after reset          no control output is unknown
-   skew and insertion delay of both trees     skew fits the index cycle's allowance
+   skew and insertion delay of both trees     clk skew at most 75 ps, hclk 125 ps, insertion at most 400 ps
    ========================================== =============================================
+
+The clk skew limit is the index cycle's allowance of 145 ps for setup,
+uncertainty and skew, less the 37.5 ps setup uncertainty and about 30 ps of
+register setup at SS. The hclk limit is 5% of its period. Insertion delay is
+held to a third of the core period, beyond which the 5% derate on the
+unshared part of the tree costs more than 20 ps a path. Skew is the spread of
+arrivals at all registers and SRAM clock pins of a clock, late at SS and
+early at FF, which is stricter than the skew between related registers that
+timing sees.
 
 The bench goals hold the event interval to 3 cycles, the start interval to 8
 and the decision latency to at most 7. CI runs ``signoff run --only

@@ -7,7 +7,7 @@ set_thread_count $threads
 
 read_db $out_dir/place.odb
 source flow/libraries.tcl
-read_constraints $sdc_func
+read_constraints $sdc_flow
 check_constrained
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_place

@@ -11,7 +11,7 @@ set_thread_count $threads
 read_db $out_dir/route.odb
 source flow/libraries.tcl
 set ::clock_tree_built 1
-read_constraints $sdc_func
+read_constraints $sdc_flow
 read_spef -corner ss $out_dir/route.spef
 read_spef -corner ff $out_dir/route.spef
 set_dont_use $dont_use_place

@@ -18,7 +18,7 @@ set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$out_dir/sy
 read_verilog $netlist
 link_design $design
 
-read_constraints $sdc_func
+read_constraints $sdc_flow
 check_constrained
 
 # ---------------------------------------------------------------------------

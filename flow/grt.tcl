@@ -8,7 +8,7 @@ set_thread_count $threads
 read_db $out_dir/cts.odb
 source flow/libraries.tcl
 set ::clock_tree_built 1
-read_constraints $sdc_func
+read_constraints $sdc_flow
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_place
@@ -45,6 +45,15 @@ repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
+
+# The rerouted repairs move the slack again; a second round takes up what
+# the first one left.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_final.rpt
 estimate_parasitics -global_routing
 
 lassign [slvt_share] slvt cells

@@ -16,7 +16,7 @@ file mkdir $reports
 # ---------------------------------------------------------------------------
 source flow/scan_stitch.tcl
 
-read_constraints $sdc_func
+read_constraints $sdc_flow
 check_constrained
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_place

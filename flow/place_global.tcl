@@ -17,7 +17,7 @@ check_supplies
 # ---------------------------------------------------------------------------
 # Constraints and wire model
 # ---------------------------------------------------------------------------
-read_constraints $sdc_func
+read_constraints $sdc_flow
 check_constrained
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_place

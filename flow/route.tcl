@@ -8,7 +8,7 @@ set_thread_count $threads
 read_db $out_dir/grt.odb
 source flow/libraries.tcl
 set ::clock_tree_built 1
-read_constraints $sdc_func
+read_constraints $sdc_flow
 
 set reports $out_dir/reports
 file mkdir $reports

@@ -11,7 +11,7 @@ set database [expr {[info exists ::env(DB)] ? $::env(DB) : "$out_dir/final.odb"}
 
 #          clock  skew limit ps  insertion limit ps
 set limits {
-           clk    60             400
+           clk    75             400
            hclk   125            400
 }
 

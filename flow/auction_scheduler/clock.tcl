@@ -66,7 +66,7 @@ foreach {pin root_net} $sram_clock_pins {
 # The port budgets count from the tree's mean arrival, so the SDC is read
 # again once the tree exists.
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_sdc $sdc_flow
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps

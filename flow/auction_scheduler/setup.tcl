@@ -12,6 +12,7 @@ set platform_dir  [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR
 set threads       8
 
 set sdc_func      constraints/func.sdc
+set sdc_flow      constraints/flow.sdc
 set sdc_shift     constraints/shift.sdc
 
 # ---------------------------------------------------------------------------
@@ -94,12 +95,12 @@ set min_clk_routing_layer  M4
 
 #                          layer  adjustment
 set routing_adjustment {
-                           M2     0.50
-                           M3     0.40
-                           M4     0.30
-                           M5     0.30
-                           M6     0.20
-                           M7     0.20
+                           M2     0.30
+                           M3     0.25
+                           M4     0.15
+                           M5     0.15
+                           M6     0.10
+                           M7     0.10
 }
 set fill_cells  {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
                  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

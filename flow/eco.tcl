@@ -51,7 +51,12 @@ global_route -end_incremental
 # ---------------------------------------------------------------------------
 # Fill and route
 # ---------------------------------------------------------------------------
-filler_placement $fill_cells
+# Rows beside SLVT cells take the fill of their own implant.
+set fill_masters {}
+foreach cell $fill_cells {
+  lappend fill_masters $cell [regsub {_L$} $cell _SL]
+}
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \

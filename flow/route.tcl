@@ -18,7 +18,12 @@ file mkdir $reports
 # ---------------------------------------------------------------------------
 # Every row is filled ahead of routing, so that the router sees the fill
 # cells' rails and no decap lands beside a finished wire.
-filler_placement $fill_cells
+# Rows beside SLVT cells take the fill of their own implant.
+set fill_masters {}
+foreach cell $fill_cells {
+  lappend fill_masters $cell [regsub {_L$} $cell _SL]
+}
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 

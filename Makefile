@@ -31,6 +31,7 @@ OR_COMMON := $(SETUP) flow/util.tcl flow/libraries.tcl $(SDC) $(PLATFORM)
         check-floorplan check-vt check-withdrawn check-floorplan-fails \
         check-vt-fails check-skew check-skew-final check-skew-fails \
         check-scan check-scan-fails check-four-state check-four-state-fails \
+        check-chains-fails \
         cts grt route eco finish signoff clean FORCE
 
 all: place image
@@ -167,10 +168,10 @@ $(OUT)/%.png: $(OUT)/%.odb flow/image.tcl
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
-# CI: synthesis through global placement. The flow itself stops on an
-# unconstrained endpoint, a constraint that matches nothing, an illegal macro
-# or an unconnected supply pin.
-ci-flow: $(OUT)/place_global.odb
+# CI: synthesis through placement and scan stitching. The flow itself stops
+# on an unconstrained endpoint, a constraint that matches nothing, an illegal
+# macro or an unconnected supply pin.
+ci-flow: $(OUT)/place.odb
 
 # Floorplan targets on the placed database; CHECK_DB may name a later one.
 CHECK_DB ?= $(OUT)/place_global.odb
@@ -220,6 +221,16 @@ check-withdrawn: $(PLATFORM)
 	@grep -E "fakeram_256x128" $(OUT)/withdrawn/floorplan.log | grep -E "ERROR|Error" \
 	  || { echo "error: the build failed for another reason"; tail -5 $(OUT)/withdrawn/floorplan.log; exit 1; }
 
+# The chain part of the floorplan check must reject a broken chain.
+check-chains-fails: $(OUT)/place.odb
+	@mkdir -p $(OUT)/bad
+	@$(OPENROAD) tests/cases/flow_chain_bad.tcl > $(OUT)/bad/chain_edit.log 2>&1 || { tail -5 $(OUT)/bad/chain_edit.log; exit 1; }
+	@if PLACED_DB=$(OUT)/bad/place_chain.odb FLOORPLAN_DB=$(OUT)/floorplan.odb \
+	      $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/bad/chain_check.log 2>&1; then \
+	  echo "error: the check passed a broken chain"; exit 1; \
+	fi
+	@grep -E "FAIL  scan_chains" $(OUT)/bad/chain_check.log
+
 # Gate-level checks of the final netlist: a scan flush through all eight
 # chains and a four-state run of the reset, each with a copy that must fail.
 check-scan: $(OUT)/final.gds
@@ -252,7 +263,7 @@ check-floorplan-fails: $(OUT)/floorplan.odb
 # Everything from a clean checkout to GDS, then the sign-off command and the
 # project's own checks, each with its log under $(OUT)/signoff_logs. All
 # run even when one fails; the target fails if any did.
-PROJECT_CHECKS := check-cells check-withdrawn check-floorplan check-floorplan-fails \
+PROJECT_CHECKS := check-cells check-withdrawn check-floorplan check-floorplan-fails check-chains-fails \
                   check-vt check-vt-fails check-skew-final check-skew-fails \
                   check-scan check-scan-fails check-four-state check-four-state-fails
 

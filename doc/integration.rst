@@ -94,7 +94,9 @@ expiries late but loses none.
 The supply pins are on M9. The block's mesh uses M8 and M9 for power only,
 and its signals route on M1 to M7. The static drop of the block is held
 within 3% per rail with feed points on the M9 straps at the chip's bump
-pitch. That feed is an assumption of the block that the chip must keep. The
+pitch, taken as 50 um for each rail, with VDD and VSS bumps alternating
+every 25 um along a row. That feed is an assumption of the block that the
+chip must keep. The
 3% is the block's share, and the chip's own drop from the bumps to those
 points adds to it, so the chip budget must leave room for both. The SRAM
 powers used for the analysis are estimates, 1.8 mW per ``fakeram_256x64``

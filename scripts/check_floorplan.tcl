@@ -247,6 +247,136 @@ verdict pin_layers [expr {![llength $high_pins]}] \
   [expr {[llength $high_pins] ? "above $top_signal_layer: [lrange $high_pins 0 4]" : "no signal pin above $top_signal_layer"}]
 
 # ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+# Once the chains are stitched: eight of them, each from scan_in[N] through
+# buffers and scan flops to scan_out[N], every scan flop on exactly one,
+# chains 0 to 6 on clk and chain 7 on hclk, none ending on a synchronizer's
+# first stage.
+proc is_scan_flop {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# Scan inputs and ports reached from a net through buffers and inverters
+proc scan_loads {net} {
+  set found {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[is_buffer $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Clock port behind a clock pin, through buffers and clock gates
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set scan_flops 0
+set stitched 0
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    incr scan_flops
+    if {[[$inst findITerm SI] getNet] ne "NULL"} {
+      incr stitched
+    }
+  }
+}
+
+if {$stitched == 0} {
+  puts [format "note  %-28s %s" scan_chains "not stitched in this database"]
+} else {
+  set on_chain 0
+  set problems {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set expected [expr {$chain == 7 ? "hclk" : "clk"}]
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set loads [scan_loads [$bterm getNet]]
+    set length 0
+    set last ""
+    while {1} {
+      if {[llength $loads] != 1} {
+        lappend problems "chain $chain breaks after [expr {$last eq "" ? "scan_in" : [$last getName]}] ([llength $loads] successors)"
+        break
+      }
+      lassign [lindex $loads 0] kind next
+      if {$kind eq "port"} {
+        if {$next ne "scan_out\[$chain\]"} {
+          lappend problems "chain $chain reaches $next"
+        }
+        break
+      }
+      incr length
+      set clock [clock_port [[$next findITerm CLK] getNet]]
+      if {$clock ne $expected} {
+        lappend problems "chain $chain holds [$next getName] on '$clock'"
+      }
+      set last $next
+      set loads [scan_loads [[$next findITerm QN] getNet]]
+      if {$length > $scan_flops} {
+        lappend problems "chain $chain loops"
+        break
+      }
+    }
+    if {$last ne "" && [string match *_sync.stage1* [$last getName]]} {
+      lappend problems "chain $chain ends on [$last getName]"
+    }
+    incr on_chain $length
+    puts [format "      chain %d: %d flops" $chain $length]
+  }
+  if {$on_chain != $scan_flops} {
+    lappend problems "$on_chain of $scan_flops scan flops on the chains"
+  }
+  verdict scan_chains [expr {![llength $problems]}] \
+    [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "8 chains, $on_chain scan flops, one clock each"}]
+}
+
+# ---------------------------------------------------------------------------
 # Verdict
 # ---------------------------------------------------------------------------
 if {$failures} {

@@ -39,6 +39,27 @@ name  = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.v"]
 
 # ---------------------------------------------------------------------------
+# Power and IR drop
+# ---------------------------------------------------------------------------
+# Feed points on the M9 straps at an assumed bump pitch of 50 um per rail,
+# the two rails alternating every 25 um along a row (integration notes,
+# section 6). Written by scripts/bump_sources.tcl from the floorplan.
+
+[power]
+sources.VDD = [
+  ["M9", 7.280, 12.500], ["M9", 7.280, 62.500], ["M9", 7.280, 112.500],
+  ["M9", 72.080, 12.500], ["M9", 72.080, 62.500], ["M9", 72.080, 112.500],
+  ["M9", 115.280, 12.500], ["M9", 115.280, 62.500], ["M9", 115.280, 112.500],
+  ["M9", 158.480, 12.500], ["M9", 158.480, 62.500], ["M9", 158.480, 112.500],
+]
+sources.VSS = [
+  ["M9", 47.280, 12.500], ["M9", 47.280, 62.500], ["M9", 47.280, 112.500],
+  ["M9", 90.480, 12.500], ["M9", 90.480, 62.500], ["M9", 90.480, 112.500],
+  ["M9", 133.680, 12.500], ["M9", 133.680, 62.500], ["M9", 133.680, 112.500],
+  ["M9", 176.880, 12.500], ["M9", 176.880, 62.500], ["M9", 176.880, 112.500],
+]
+
+# ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
 

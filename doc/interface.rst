@@ -513,7 +513,9 @@ falls. A transfer that a port takes in those cycles is discarded by the
 reset. While the synchronized reset is active every core register takes its
 reset value, ``book_evt_ready``, ``gw_start_ready``, ``book_cls_valid`` and
 ``pub_res_valid`` are low, and every auction, queued close and result is lost.
-The registers and counters return to their reset values.
+The registers and counters return to their reset values. A fence that
+arrives while the synchronized reset is active is discarded and is not
+counted in FENCES_IGNORED.
 
 After the synchronized reset ends, the core clears both index ways and the
 wheel in 256 cycles. During the clear ``book_evt_ready`` and

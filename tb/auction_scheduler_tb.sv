@@ -524,6 +524,7 @@ module auction_scheduler_tb;
     bit         start_xfer;
     bit         close_xfer;
     bit         result_xfer;
+    bit         fence_discarded;
 
     cycle++;
     model.now = cycle;
@@ -595,6 +596,10 @@ module auction_scheduler_tb;
     close_xfer = checks_on && !acting && book_cls_valid && book_cls_ready;
     result_xfer = checks_on && !acting && pub_res_valid && pub_res_ready;
 
+    // The core discards every fence that it samples from its reset until the
+    // cycle after rst_n rises, and the model is reset within that span.
+    fence_discarded = core_in_reset ? reset_applied : cycle <= reset_rise_edge + 1;
+
     if (checks_on && !core_in_reset) begin
       // rounds: book_evt_ready only in phase 0
       if (book_evt_ready) begin
@@ -626,7 +631,7 @@ module auction_scheduler_tb;
       if (!pub_res_ready)
         result_low_edge = cycle;
       model.results_flowing = cycle - result_low_edge > 16;
-      if (book_fence_valid)
+      if (book_fence_valid && !fence_discarded)
         model.fence(book_fence_tag, cycle);
       if (close_xfer) begin
         closes_taken++;

@@ -260,9 +260,10 @@ check-floorplan-fails: $(OUT)/floorplan.odb
 # ---------------------------------------------------------------------------
 # Later stages
 # ---------------------------------------------------------------------------
-# Everything from a clean checkout to GDS, then the sign-off command and the
-# project's own checks, each with its log under $(OUT)/signoff_logs. All
-# run even when one fails; the target fails if any did.
+# Everything from a clean checkout to GDS, then the sign-off command and,
+# beside it, the project's own checks, each with its log under
+# $(OUT)/signoff_logs. All run even when one fails; the target fails if any
+# did.
 PROJECT_CHECKS := check-cells check-withdrawn check-floorplan check-floorplan-fails check-chains-fails \
                   check-vt check-vt-fails check-skew-final check-skew-fails \
                   check-scan check-scan-fails check-four-state check-four-state-fails
@@ -270,11 +271,7 @@ PROJECT_CHECKS := check-cells check-withdrawn check-floorplan check-floorplan-fa
 signoff: $(OUT)/final.gds
 	@mkdir -p $(OUT)/signoff_logs
 	@status=0; \
-	if signoff run signoff/$(DESIGN).toml > $(OUT)/signoff_logs/signoff.log 2>&1; then \
-	  echo "signoff: $$(tail -1 $(OUT)/signoff_logs/signoff.log)"; \
-	else \
-	  echo "signoff: $$(tail -1 $(OUT)/signoff_logs/signoff.log)"; status=1; \
-	fi; \
+	signoff run signoff/$(DESIGN).toml > $(OUT)/signoff_logs/signoff.log 2>&1 & signoff_pid=$$!; \
 	for check in $(PROJECT_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check CHECK_DB=$(OUT)/final.odb VT_DB=$(OUT)/final.odb \
 	       > $(OUT)/signoff_logs/$$check.log 2>&1; then \
@@ -283,6 +280,8 @@ signoff: $(OUT)/final.gds
 	    echo "FAIL  $$check"; status=1; \
 	  fi; \
 	done; \
+	wait $$signoff_pid || status=1; \
+	echo "signoff: $$(tail -1 $(OUT)/signoff_logs/signoff.log)"; \
 	exit $$status
 
 clean:

@@ -14,11 +14,13 @@ set ::clock_tree_built 1
 read_constraints $sdc_flow
 read_spef -corner ss $out_dir/route.spef
 read_spef -corner ff $out_dir/route.spef
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
 set_dont_use $dont_use_place
 
 set reports $out_dir/reports
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack  [sta::worst_slack_cmd min]
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_slack  [expr {[sta::worst_slack_cmd min] * 1e12}]
 utl::info FLW 90 [format "routed: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
 if {$setup_slack >= 0 && $hold_slack >= 0} {
@@ -30,22 +32,54 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
 # ---------------------------------------------------------------------------
 # Repair with the router open
 # ---------------------------------------------------------------------------
-# Unchanged cells are locked, so that only new and resized cells move.
+# Unchanged cells are locked, so that only new and resized cells move. Pin
+# swaps and buffer removal are left out, since they rewire cells that stay.
 remove_fillers
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clk_routing_layer-$max_routing_layer
+foreach {layer adjustment} $routing_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
 set unchanged {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     lappend unchanged $inst
     $inst setPlacementStatus LOCKED
   }
 }
-repair_timing -setup -setup_margin $setup_margin_ps
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
+
+# Every net of a new, resized or moved cell loses its wires and is routed
+# again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  odb::dbWire_destroy [$net getWire]
+}
+utl::info FLW 92 "[dict size $touched] nets to route again"
 global_route -end_incremental
 
 # ---------------------------------------------------------------------------
@@ -59,8 +93,6 @@ foreach cell $fill_cells {
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $min_clk_routing_layer-$max_routing_layer
 detailed_route -output_drc $reports/eco_drc.rpt \
   -droute_end_iter 64 -verbose 1
 check_antennas -report_file $reports/eco_antenna.rpt

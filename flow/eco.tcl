@@ -57,6 +57,13 @@ foreach inst [$block getInsts] {
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ps
+
+# A resized cell may now overlap its neighbours, so it moves too.
+foreach inst $unchanged {
+  if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED

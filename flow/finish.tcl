@@ -9,22 +9,14 @@ read_db $out_dir/eco.odb
 check_supplies
 check_placement -verbose
 
-# A net named exactly as its bus port bit (ahb_hrdata[0]) has its SPEF nodes
-# read back as pins of that port (STA-1652), which leaves it without
-# parasitics. Such nets take a name of their own; wires stay as they are.
+# The ECO stage renamed the port nets (STA-1652); none may be left.
 set block [ord::get_db_block]
-set renamed 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getName] ne [$bterm getName] || ![string match {*\[*\]} [$net getName]]} continue
-  set name [regsub -all {\[([0-9]+)\]} [$net getName] {_\1}]_port
-  if {[$block findNet $name] ne "NULL"} {
-    utl::error FLW 95 "net $name exists already"
+  if {$net ne "NULL" && [$net getName] eq [$bterm getName] && [string match {*\[*\]} [$net getName]]} {
+    utl::error FLW 95 "port net [$net getName] keeps its port's name"
   }
-  $net rename $name
-  incr renamed
 }
-utl::info FLW 96 "$renamed port nets renamed"
 
 write_db $out_dir/final.odb
 write_def $out_dir/final.def

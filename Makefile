@@ -263,7 +263,9 @@ check-floorplan-fails: $(OUT)/floorplan.odb
 # Everything from a clean checkout to GDS, then the sign-off command and,
 # beside it, the project's own checks, each with its log under
 # $(OUT)/signoff_logs. All run even when one fails; the target fails if any
-# did.
+# did. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv,
+# which the record check compares with on every later run.
+SIGNOFF_FLAGS ?=
 PROJECT_CHECKS := check-cells check-withdrawn check-floorplan check-floorplan-fails check-chains-fails \
                   check-vt check-vt-fails check-skew-final check-skew-fails \
                   check-scan check-scan-fails check-four-state check-four-state-fails
@@ -271,7 +273,7 @@ PROJECT_CHECKS := check-cells check-withdrawn check-floorplan check-floorplan-fa
 signoff: $(OUT)/final.gds
 	@mkdir -p $(OUT)/signoff_logs
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml > $(OUT)/signoff_logs/signoff.log 2>&1 & signoff_pid=$$!; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) > $(OUT)/signoff_logs/signoff.log 2>&1 & signoff_pid=$$!; \
 	for check in $(PROJECT_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check CHECK_DB=$(OUT)/final.odb VT_DB=$(OUT)/final.odb \
 	       > $(OUT)/signoff_logs/$$check.log 2>&1; then \

@@ -9,14 +9,20 @@ read_db $out_dir/eco.odb
 check_supplies
 check_placement -verbose
 
-# The ECO stage renamed the port nets (STA-1652); none may be left.
+# The ECO stage renamed the port nets for its own extraction (STA-1652).
+# They take their ports' names again, since the netlist views join a port
+# to its net by name.
 set block [ord::get_db_block]
+set restored 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net ne "NULL" && [$net getName] eq [$bterm getName] && [string match {*\[*\]} [$net getName]]} {
-    utl::error FLW 95 "port net [$net getName] keeps its port's name"
+  if {$net eq "NULL"} continue
+  if {[$net getName] eq "[regsub -all {\[([0-9]+)\]} [$bterm getName] {_\1}]_port"} {
+    $net rename [$bterm getName]
+    incr restored
   }
 }
+utl::info FLW 96 "$restored port nets take their ports' names again"
 
 write_db $out_dir/final.odb
 write_def $out_dir/final.def

@@ -11,9 +11,11 @@ set block [ord::get_db_block]
 
 set chains [open $out/reports/scan_chains.txt]
 set victim ""
+# Instance names keep their backslashes, so the line is split, not parsed.
 while {[gets $chains line] >= 0} {
-  if {[lindex $line 0] eq "2" && [lindex $line 1] eq "500"} {
-    set victim [$block findInst [lindex $line 2]]
+  lassign [split $line " "] chain position name
+  if {$chain eq "2" && $position eq "500"} {
+    set victim [$block findInst $name]
   }
 }
 close $chains

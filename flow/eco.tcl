@@ -1,11 +1,6 @@
 # ---------------------------------------------------------------------------
-# eco.tcl: metal-neutral timing ECO on the routed database
+# eco.tcl: timing ECO stage on the routed database
 # ---------------------------------------------------------------------------
-# Setup is repaired by threshold swaps alone (LVT to SLVT), which keep every
-# cell's footprint and pins, so the routed wires stand and only the GDS is
-# written again. A round that buffers and routes again stopped in its
-# incremental detailed route with DRT-1231 (a pin without an access point)
-# and is not run; hold and slew misses stay with the routed database.
 source flow/auction_scheduler/setup.tcl
 source flow/util.tcl
 set_thread_count $threads
@@ -51,37 +46,12 @@ utl::info FLW 90 [format "routed: setup %.1f ps, hold %.1f ps" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 # ---------------------------------------------------------------------------
-# Threshold swaps
+# Repair
 # ---------------------------------------------------------------------------
-# The router's state must exist before a cell changes (the resizer's
-# callbacks reach it); nothing is routed again.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $min_clk_routing_layer-$max_routing_layer
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin_ps -sequence vt_swap -match_cell_footprint -skip_last_gasp
-
-# Anything but a swap between LVT and SLVT twins would need new wires.
-set swapped 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    utl::error FLW 97 "the ECO added $name"
-  }
-  set old [dict get $before $name]
-  set new [[$inst getMaster] getName]
-  if {$old eq $new} continue
-  if {[regsub {_(L|SL)$} $old ""] ne [regsub {_(L|SL)$} $new ""]} {
-    utl::info FLW 98 "$name: $new back to $old, not a threshold twin"
-    $inst swapMaster [[ord::get_db] findMaster $old]
-    continue
-  }
-  incr swapped
-}
-utl::info FLW 99 "$swapped cells swapped to their other threshold"
+# No repair runs yet. Threshold swaps (63 to 77 LVT to SLVT twins) met setup
+# on this database, but the twins' M1 pins differ, so 212 nets were open in
+# LVS; a buffering round stopped in its incremental route with DRT-1231.
+# The routed database passes on unchanged.
 
 lassign [slvt_share] slvt cells
 utl::info FLW 50 [format "SLVT cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]

@@ -25,28 +25,28 @@ ones (R11 to R18). They are listed below with the run that covers each.
    ==== ============================================== ======== ========================================== ========================== ======
    No.  Failing case                                   Severity Fix                                        Covered by                 Status
    ==== ============================================== ======== ========================================== ========================== ======
-   R1   With a start taking two side operations and    serious  One side operation admits and folds in a   test=expiry_load           open
+   R1   With a start taking two side operations and    serious  One side operation admits and folds in a   test=expiry_load           passed
         every auction ending by its timer, 24 cycles            start, and the wheel engine appends it
         needed nine side operations for eight slots,            afterwards. Six of eight slots are used.
         so a start came only every nine cycles.
-   R2   With 28 of 32 close entries queued and a slow  serious  Credits. Every event and expiry reserves   test=backpressure          open
+   R2   With 28 of 32 close entries queued and a slow  serious  Credits. Every event and expiry reserves   test=backpressure          passed
         fence, two events three cycles apart each saw           four close entries and returns the unused
         four free entries and each closed four                  ones at load. A start reserves its result
         auctions, which needed 33. Expiries and the             entry, and a close leaves only with one
         result queue had the same gap.                          reserved.
-   R3   A side operation read the index before an      serious  The group stage computes one operation a   group stage model,         open
+   R3   A side operation read the index before an      serious  The group stage computes one operation a   group stage model,         passed
         older event's write landed, closed an auction           cycle in a fixed order, taking older       test=series_mix
         that the event had just closed, and wrote the           results from the write buffers.
         closed member back.
-   R4   Keeping side operations out of rounds whose    serious  The rule is removed. Ordering with bypass  test=series_mix            open
+   R4   Keeping side operations out of rounds whose    serious  The rule is removed. Ordering with bypass  test=series_mix            passed
         event hit their series let 20 rounds of events          (R3) replaces it.
         hold a start for 60 cycles, with every later
         start and expiry behind it.
-   R5   A fold-in held behind event writes to the same serious  A queued index write is dropped when a     group stage model,         open
+   R5   A fold-in held behind event writes to the same serious  A queued index write is dropped when a     group stage model,         passed
         way overwrote a younger group, so two auctions          younger one to its set and way is queued.  test=series_mix
         that a later event had closed came back and             An entry stays visible while an earlier
         were closed again.                                      read can still use it.
-   R6   Two starts of new series hashing to a set with serious  Starts are single operations computed in   test=collide               open
+   R6   Two starts of new series hashing to a set with serious  Starts are single operations computed in   test=collide               passed
         one free way, back to back, both took that              order, so the second sees the first's
         way. The second overwrote the first, whose              entry and is refused with code 2.
         auction never closed.
@@ -54,13 +54,13 @@ ones (R11 to R18). They are listed below with the run that covers each.
         write and the write-back into the side lane's           evaluation must fit one cycle, about 700   evaluation cycle,
         phases, and deferring them let the next event           ps at SS.                                  test=latency
         miss an update and close an auction twice.
-   R8   An expiry under full event load found the      serious  Phase 1 of the terms half serves the side  test=expiry_load           open
+   R8   An expiry under full event load found the      serious  Phase 1 of the terms half serves the side  test=expiry_load           passed
         terms half busy in every phase, so its close            lane, a write for a start and a read for
         had no remaining size.                                  an expiry.
-   R9   The kit's SRAM models OR each write into the   serious  The project's own overwrite models of both every run (overwrite       open
+   R9   The kit's SRAM models OR each write into the   serious  The project's own overwrite models of both every run (overwrite       passed
         word. The clear left unknowns, and a size of            macros, named in the sign-off              models of both macros),
         10 written back as 4 read as 14.                        configuration.                             test=workload
-   R10  A write in the first cycle after the fabric    serious  ahb_hresetn is released synchronously and  test=core_reset,           open
+   R10  A write in the first cycle after the fabric    serious  ahb_hresetn is released synchronously and  test=core_reset,           passed
         reset was lost behind a two-stage                       timed as an input. A core transfer in the  test=fabric_reset
         synchronizer, and the core readies fell only            synchronizer window is discarded by the
         at the third edge after rst_n, so transfers             reset.
@@ -68,17 +68,17 @@ ones (R11 to R18). They are listed below with the run that covers each.
    R11  A gated register group whose enable is low in  lesser   A gate is open while its domain is in      four-state simulation      open
         reset kept its old value.                               reset.                                     after reset, gate-level
                                                                                                            runs from random starts
-   R12  A window plus walker lag of 256 slots or more, lesser   The walker compares the full 16-bit expiry test=timebase              open
+   R12  A window plus walker lag of 256 slots or more, lesser   The walker compares the full 16-bit expiry test=timebase              passed
         or a backward timebase step, expired auctions           tick. A backward step is flagged and the
         a lap early.                                            walker holds.
-   R13  A lost or wrong-tag fence stalled the close    lesser   A fence timeout sets a status bit, and a   test=fences                open
+   R13  A lost or wrong-tag fence stalled the close    lesser   A fence timeout sets a status bit, and a   test=fences                passed
         link until a core reset.                                host write retires the awaited tag.
-   R14  An auction closed early stayed at its slot's   lesser   The unlink is requested when the close is  test=timebase              open
+   R14  An auction closed early stayed at its slot's   lesser   The unlink is requested when the close is  test=timebase              passed
         head until its unlink, so the slot's expiry             decided, and the walker skips a closed
         could close it again.                                   head.
-   R15  The terms half had only 18 bits left for start lesser   The expiry tick moved to the wheel half,   field layouts of the       open
+   R15  The terms half had only 18 bits left for start lesser   The expiry tick moved to the wheel half,   field layouts of the       closed
         time and state.                                         and the specification fixes every field.   specification (no test)
-   R16  An outline of 186 by 124 um gave 56.9% with    lesser   About 188 by 125 um (55.9%), set from the  floorplan check            open
+   R16  An outline of 186 by 124 um gave 56.9% with    lesser   About 188 by 125 um (55.9%), set from the  floorplan check            passed
         the plan's own figures.                                 first synthesis.
    R17  The block took the whole 3% of static drop on  lesser   Feed points at the bump pitch on the M9    IR drop check in sign-off  open
         an assumed feed.                                        straps. The 3% is the block's share,
@@ -100,19 +100,19 @@ They are listed below in the same form.
    ==== ============================================== ======== ========================================== ========================== ======
    No.  Failing case                                   Severity Fix                                        Covered by                 Status
    ==== ============================================== ======== ========================================== ========================== ======
-   S1   A start issued again is overtaken by a younger serious  A start issued again keeps its place       test=series_mix, group     open
+   S1   A start issued again is overtaken by a younger serious  A start issued again keeps its place       test=series_mix, group     passed
         start of its series, which takes the bank or            (interface specification, section 6.5).    stage model
         row that the older start needed.
-   S2   The index write buffer can overflow, because   serious  The buffer has a stated depth, and a side  group stage model,         open
+   S2   The index write buffer can overflow, because   serious  The buffer has a stated depth, and a side  group stage model,         passed
         nothing stalls the operations that fill it.             operation issues only when both ways have  assertion on the write
                                                                 room for it and every operation in flight. buffers in the RTL
-   S3   A host write after a fence timeout arrives     serious  RETIRE carries the tag and acts only on    test=fences, close link    open
+   S3   A host write after a fence timeout arrives     serious  RETIRE carries the tag and acts only on    test=fences, close link    passed
         after the late fence and retires the next               the awaited, timed-out tag (interface      model
         close's tag.                                            specification, section 7.4).
-   S4   An expiry waiting for a slot closes a new      serious  A waiting expiry is cancelled when its     test=timebase, group stage open
+   S4   An expiry waiting for a slot closes a new      serious  A waiting expiry is cancelled when its     test=timebase, group stage passed
         auction that has reused its row.                        auction closes (interface specification,   model
                                                                 section 6.6).
-   S5   With the close queue full, the book link       serious  The book engine must return fences without test=backpressure, close   open
+   S5   With the close queue full, the book link       serious  The book engine must return fences without test=backpressure, close   passed
         stalls, and a book engine that holds its fence          waiting for the event link (interface      link model
         until an event is accepted deadlocks.                   specification, section 5.4).
    ==== ============================================== ======== ========================================== ========================== ======
@@ -125,6 +125,13 @@ close link model and the group stage model are the Murphi models run by
 ``make model``. Timing, floorplan and IR drop rows are covered by the flow's
 placed and signed-off runs and by the floorplan check.
 
-Every covering run is named here, but none has a result recorded yet, so
-every row stands at open. A row changes to passed or failed only when its
-run has been made and its result kept with the project's runs.
+A row stands at passed when its covering runs pass at commit db96727: the
+twelve bench runs under ``signoff run --only design,bench``, the Murphi
+models under ``make model`` and, for R16, the floorplan check. R15 is closed
+by the field layouts of the specification, which no run tests. Of the rows
+whose cover is the routed layout, R7 and R18 stay open because the routed
+run route-1 misses setup at SS on 384 endpoints, led by the clear path into
+the index address pins, and R17 stays open because the IR check could not
+run to a result on that layout. R11 is covered by gate-level runs from
+random starts (sign-off's gatesim, passing on both netlists in route-1) and
+by the four-state run of the final netlist.

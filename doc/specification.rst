@@ -30,27 +30,31 @@ leave one at a time, each after the previous one's fence.
 2 Units
 =======
 
-The units are listed below with their planned cell counts. The counts are the
-plan's estimates and will be replaced by the first synthesis.
+The units are listed below with their planned cell counts. Synthesis is
+flat, so only the total is measured: 42,282 cells at commit db96727 (39,262
+logic cells, 3,009 buffers and ties and the 11 SRAMs), with
+``CLOSE_QUEUE_DEPTH`` at 48 and a wheel work queue of 12 entries. The
+routed layout of run route-1 holds 48,474 cells, fill and taps aside, so
+the row after synthesis gives the 6,203 cells that layout added.
 
 .. table:: Units
 
    ==================== ============================================================ ======== ===========
    Unit                 Function                                                     Plan     Synthesis
    ==================== ============================================================ ======== ===========
-   ``event_input``      book link port register, field check, series hash, issue      1,500    not yet run
-   ``index_lookup``     index reads, tag compare, way select, row select, buffers     2,000    not yet run
-   ``evaluator``        four lanes, forwarding, sweep, write-back, fold-in, expiry   10,000    not yet run
-   ``side_lane``        admission, bank and row choice, free-row map, expiry issue    6,500    not yet run
-   ``wheel_engine``     wheel list appends and unlinks, walker                        3,000    not yet run
-   ``close_queue``      ``CLOSE_QUEUE_DEPTH`` entries of 61 bits, reservations        7,500    not yet run
-   ``close_sequencer``  one close in flight, fence tags, timeout, retire              1,000    not yet run
-   ``result_queue``     eight results, reservations                                   2,500    not yet run
-   ``start_input``      gateway port register, skid buffer, field check               1,000    not yet run
-   ``host_interface``   AHB-Lite subordinate, crossing, registers, counters           5,000    not yet run
-   memory wrappers      SRAM wrappers and their phase multiplexers                    3,000    not yet run
-   after synthesis      scan, clock tree, hold and repair buffers                     5,000    not yet run
-   total                                                                             48,000    not yet run
+   ``event_input``      book link port register, field check, series hash, issue      1,500    flat
+   ``index_lookup``     index reads, tag compare, way select, row select, buffers     2,000    flat
+   ``evaluator``        four lanes, forwarding, sweep, write-back, fold-in, expiry   10,000    flat
+   ``side_lane``        admission, bank and row choice, free-row map, expiry issue    6,500    flat
+   ``wheel_engine``     wheel list appends and unlinks, walker                        3,000    flat
+   ``close_queue``      ``CLOSE_QUEUE_DEPTH`` entries of 61 bits, reservations        7,500    flat
+   ``close_sequencer``  one close in flight, fence tags, timeout, retire              1,000    flat
+   ``result_queue``     eight results, reservations                                   2,500    flat
+   ``start_input``      gateway port register, skid buffer, field check               1,000    flat
+   ``host_interface``   AHB-Lite subordinate, crossing, registers, counters           5,000    flat
+   memory wrappers      SRAM wrappers and their phase multiplexers                    3,000    flat
+   after synthesis      scan, clock tree, hold and repair buffers                     5,000    6,203
+   total                                                                             48,000    42,282
    ==================== ============================================================ ======== ===========
 
 SRAMs, clock gates and synchronizers are reached only through the wrappers
@@ -354,9 +358,11 @@ an inverting output, so a chain inverts the data of some stages.
 ---------------------
 
 The core is a rectangle of 1.5:1 at 56% utilization of cells and macros.
-The plan's outline is about 188 um by 125 um (section 10.1). It is fixed at
-RTL freeze from the first synthesis, and the flow rounds it to whole rows
-and sites. Macros stand in a top band and a bottom band, each flush with its
+The plan's outline is about 188 um by 125 um (section 10.1). The RTL was
+frozen at commit db96727 with 42,282 synthesized cells, and the outline is
+fixed from then on at a die of 187.65 x 125.82 um and a core of
+185.49 x 123.66 um. A later RTL change needs a reason from a report, a
+review or a failing test. Macros stand in a top band and a bottom band, each flush with its
 core edge, and logic fills the middle band and the gaps in the bands.
 
 The macro positions are as follows. A position is the lower-left x in um
@@ -450,14 +456,14 @@ The macro area comes from the LEF sizes, 16.72 x 42.0 um for the 256x64 and
 .. table:: Outline
 
    =================== =================== ===========================
-   Figure              Plan                First synthesis
+   Figure              Plan                RTL freeze (db96727)
    =================== =================== ===========================
    macro area          7,373.5 um2         7,373.5 um2
-   cells               48,000              to be filled from the run
-   cell area           5,760 um2           to be filled from the run
-   core area           23,453 um2          to be filled from the run
-   outline W x H       188 x 125 um        to be filled from the run
-   utilization         55.9%               to be filled from the run
+   cells               48,000              42,282 synthesized
+   cell area           5,760 um2           5,330 um2
+   core area           23,453 um2          22,938 um2
+   outline W x H       188 x 125 um        185.49 x 123.66 um
+   utilization         55.9%               56% with taps
    =================== =================== ===========================
 
 The plan's cell area uses an average of 0.12 um2 a cell and is not

@@ -11,9 +11,10 @@ Auction scheduler: runs
 
 Each run of the flow that decided something is listed below, newest last,
 with its record. Slack is in ps at the stage reached, setup at SS and hold
-at FF with ideal clocks, 5% OCV and 10% on the SRAMs' typical-only views.
-Overflow and DRC count need global and detailed routing, which no run has
-reached yet.
+at FF, 5% OCV and 10% on the SRAMs' typical-only views: with ideal clocks at
+placement, and from sign-off's extraction for a routed run (its hold is the
+worst of all corners). Overflow is that of global routing and DRC the
+count of sign-off's drc and routing checks.
 
 .. table:: Runs
 
@@ -23,6 +24,7 @@ reached yet.
    place-1 before     placement +10.7  0     +5.0   not run  not run 12,101 synth 2026-12-22-place-1.rst
            aeb2bb6                                                   
    place-2 0e722b8    placement +14.4  0     +5.0   not run  not run 13,655       2026-12-22-place-2.rst
+   route-1 7a85194    GDS       -87.3  -5680 -21.2  0        0       14,215      2026-12-23-route-1.rst
    ======= ========== ========= ====== ===== ====== ======== ======= =========== =========================
 
 2 Function runs

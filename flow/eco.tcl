@@ -34,6 +34,9 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 96 "$renamed port nets renamed"
 
+# Extraction drops the router's patches, so the database is written first.
+write_db $out_dir/eco.odb
+
 # ---------------------------------------------------------------------------
 # Extracted timing
 # ---------------------------------------------------------------------------
@@ -65,4 +68,3 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
-write_db $out_dir/eco.odb

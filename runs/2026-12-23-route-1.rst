@@ -10,10 +10,10 @@ Run route-1: first pass to GDS and sign-off
 =====
 
 ``make signoff SIGNOFF_FLAGS=--record`` at 8 threads in a clean checkout of
-commit 7a85194 (RTL of db96727, frozen). The stages were built as the
-commits between 11b4d6e and 7a85194 landed; each later commit changed only
+commit 6d9240e (RTL of db96727, frozen). The stages were built as the
+commits between 11b4d6e and 6d9240e landed; each later commit changed only
 stages after the ones already built, so the result is the one that a clean
-build of 7a85194 gives. Stage times are listed below.
+build of 6d9240e gives. Stage times are listed below.
 
 .. table:: route-1 stages
 
@@ -154,7 +154,10 @@ of LVT-to-SLVT swaps met setup, but sign-off LVS then found 212 nets open
 and 7 wires missing from the GDS on the swapped cells, since the twins' M1
 pins differ. The ECO stage therefore passes the routed database on
 unchanged. The next round destroys the wires of the nets on pins without
-access and routes again, and sizes the clear path's drivers.
+access and routes again, and sizes the clear path's drivers. The ECO stage
+first wrote its database after its own extraction, which drops the
+router's patches, and LVS then found 7 wires of the database missing from
+the GDS; it now writes the database first.
 
 Sign-off's parasitics check found 144 loaded nets without parasitics, all
 on output bus ports. Its SPEF names a port net's nodes after the net, as
@@ -164,11 +167,19 @@ scratch copy left no driver partially annotated, but the netlist views
 then lost every port connection, so the final views keep the names and the
 items stay open as tool rows.
 
-5 Not run or failed
-===================
+5 Project checks and what was not run
+=====================================
 
-The scan flush and the four-state run of the final netlist, and the
-project's clk skew limit, are recorded in the commit that adds this
-record. No IR drop figure exists: the check stops on its parasitics, and no
-project analysis of the grid stands in. The hand-off views were not
+On the final netlist the scan flush shifted 5,349 bits through all eight
+chains with no mismatch (1,720 shift cycles, 282 s in Icarus), and the
+four-state run found all six control outputs known and at their values in
+3,870 samples over 770 cycles after reset; both failed on their bad copies.
+The verdict of ``signoff`` was SIGNOFF OPEN with 21 checks passed and
+parasitics, power, ir, slack, clocks and electrical open; record wrote its
+15 figures to ``runs/signoff.csv`` and compared nothing in this first run.
+``make signoff`` ended with an error because the project's clk skew check
+failed, as listed.
+
+No IR drop or power figure exists: those checks stop on their parasitics,
+and no project analysis of the grid stands in. The hand-off views were not
 written.

@@ -24,7 +24,7 @@ count of sign-off's drc and routing checks.
    place-1 before     placement +10.7  0     +5.0   not run  not run 12,101 synth 2026-12-22-place-1.rst
            aeb2bb6                                                   
    place-2 0e722b8    placement +14.4  0     +5.0   not run  not run 13,655       2026-12-22-place-2.rst
-   route-1 7a85194    GDS       -87.3  -5680 -21.2  0        0       14,215      2026-12-23-route-1.rst
+   route-1 6d9240e    GDS       -87.3  -5680 -21.2  0        0       14,215      2026-12-23-route-1.rst
    ======= ========== ========= ====== ===== ====== ======== ======= =========== =========================
 
 2 Function runs

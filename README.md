@@ -16,8 +16,9 @@ the 256x128 shape being withdrawn). The chip carries eight copies.
 
 The block is **not signed off**. The first full pass reached a routed
 database and GDS with no router or DRC violation and a clean LVS, and ran
-every check of `signoff` in both modes. It misses setup at SS by 87 ps,
-hold by 23 ps, the slew limit on the scan-enable tree and the clock-pin slew
+every check of `signoff` in both modes from `make signoff` in a clean
+checkout: SIGNOFF OPEN, 21 checks passed and 6 open. It misses setup at SS by 87 ps,
+hold by 21 ps, the slew limit on the scan-enable tree and the clock-pin slew
 limit at TT, and three checks (parasitics, power, IR drop) could not run to
 a result on this layout. `signoff/pending` lists each miss with its figure
 and cause.
@@ -31,7 +32,7 @@ A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from commit 7a85194 and run route-1 (record in `runs/`). Timing
+Figures come from commit 6d9240e and run route-1 (record in `runs/`). Timing
 is `signoff`'s, on the routed layout with extracted parasitics, 5% OCV and
 10% on the SRAMs' typical-only views, so paths through the SRAMs are
 estimates.
@@ -39,7 +40,7 @@ estimates.
 | Target | Result | Run | Status |
 |---|---|---|---|
 | core clock 1.25 ns at SS 0.63 V 100 C | setup -87.3 ps at SS (384 endpoints), +237.7 ps at TT, +324.2 ps at FF | route-1 | missed (pending) |
-| hold at SS, TT and FF | -22.8 ps at SS, -16.5 ps at TT, -15.4 ps at FF (scan inputs into SI pins) | route-1 | missed (pending) |
+| hold at SS, TT and FF | -21.2 ps at SS, -15.7 ps at TT and FF (scan inputs into SI pins) | route-1 | missed (pending) |
 | fabric clock 2.5 ns, asynchronous | crossings bounded at 1.25 ns; crossings check passes | route-1 | met |
 | modes func and shift, full scan, clock gating | 8,165 scan flops on 8 chains, 100 clock gates; shift setup +559 ps | route-1 | met, except the hold and slew misses |
 | port budgets 500 / 650 / 1,000 / 625 ps | port-register skew 34.6 ps; sdc and constrained checks pass | route-1 | met |
@@ -91,8 +92,8 @@ Open, each in `signoff/pending`:
 The locked limits state `cells = 96000`, twice the specification's planned
 48,000, so the size bar is looser than the specification; the project's
 `scripts/check_cells.py` holds the netlist to 1.5 times 48,000 in its place.
-`lock` is compared in the working checkout; a checkout without the locked
-originals beside it reports it as not applicable.
+`lock` passes in the working checkout; the clean checkout of run route-1
+reported it as not applicable.
 
 ## Build
 

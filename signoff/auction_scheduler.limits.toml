@@ -103,3 +103,12 @@ max    = 8.0
 [[goal]]
 figure = "bench_max_decision_latency_cycles"
 max    = 7
+
+# ---------------------------------------------------------------------------
+# Outline, fixed at RTL freeze (1.5:1, 56% at the floorplan)
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 23609.0
+max    = 23611.0

@@ -81,6 +81,26 @@ module host_interface (
   );
 
   // ---------------------------------------------------------------------------
+  // Fabric reset
+  // ---------------------------------------------------------------------------
+
+  // ahb_hresetn may fall at any time, so its assertion reaches the AHB side
+  // only through a synchronizer: while the synchronized copy is high, the OR
+  // holds bus_live high and the raw edge cannot split the request flop from
+  // the bundle gate. The release is synchronous to hclk and passes straight
+  // through, so an access in the first cycle after it is still taken.
+  logic hresetn_seen;
+  logic bus_live;
+
+  sync_2ff u_bus_reset_sync (
+    .clk (hclk),
+    .d   (ahb_hresetn),
+    .q   (hresetn_seen)
+  );
+
+  assign bus_live = ahb_hresetn | hresetn_seen;
+
+  // ---------------------------------------------------------------------------
   // AHB-Lite data phase
   // ---------------------------------------------------------------------------
 
@@ -116,11 +136,11 @@ module host_interface (
   // A read can cross in its address phase, a write once its data is on the bus.
   assign raise_direct = (bus_state == BUS_IDLE) & transfer & word_access & ~ahb_hwrite;
   assign raise_held   = bus_state == BUS_PENDING;
-  assign raise        = ahb_hresetn & ~core_in_reset & settled & (raise_direct | raise_held);
+  assign raise        = bus_live & ~core_in_reset & settled & (raise_direct | raise_held);
   assign complete     = (bus_state == BUS_WAITING) & ~core_in_reset & acknowledge_seen;
 
   always_ff @(posedge hclk) begin
-    if (!ahb_hresetn) begin
+    if (!bus_live) begin
       bus_state <= BUS_IDLE;
       ready_out <= 1'b1;
       error_out <= 1'b0;
@@ -215,13 +235,13 @@ module host_interface (
 
   clock_gate u_read_data_gate (
     .clk         (hclk),
-    .enable      (read_capture | ~ahb_hresetn),
+    .enable      (read_capture | ~bus_live),
     .test_enable (scan_en),
     .gated_clk   (read_data_clk)
   );
 
   always_ff @(posedge read_data_clk) begin
-    if (!ahb_hresetn) begin
+    if (!bus_live) begin
       ahb_hrdata <= '0;
     end else begin
       ahb_hrdata <= response_data;

@@ -25,7 +25,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_
 
 SETUP     := flow/$(DESIGN)/setup.tcl
 SDC       := constraints/common.sdc constraints/func.sdc constraints/flow.sdc constraints/shift.sdc
-OR_COMMON := $(SETUP) flow/util.tcl flow/libraries.tcl $(SDC) $(PLATFORM)
+OR_COMMON := $(SETUP) flow/auction_scheduler/layer_rc.tcl flow/util.tcl flow/libraries.tcl $(SDC) $(PLATFORM)
 
 .PHONY: all platform synth floorplan place_global place image ci-flow \
         check-floorplan check-vt check-withdrawn check-floorplan-fails \
@@ -104,10 +104,12 @@ $(OUT)/place.odb: $(STAMPS)/place
 cts: $(OUT)/cts.odb
 
 $(STAMPS)/cts: FORCE $(OUT)/place.odb
-	@$(STAMP) $@ $(OUT)/place.odb flow/cts.tcl flow/auction_scheduler/clock.tcl $(OR_COMMON)
+	@$(STAMP) $@ $(OUT)/place.odb flow/cts_tree.tcl flow/cts.tcl flow/auction_scheduler/clock.tcl flow/input_hold.tcl $(OR_COMMON)
 
 $(OUT)/cts.odb: $(STAMPS)/cts
 	@mkdir -p $(LOGS)
+	$(TIME) $(OPENROAD) flow/cts_tree.tcl > $(LOGS)/cts_tree.log 2>&1 || { grep -E "ERROR|Error" $(LOGS)/cts_tree.log; exit 1; }
+	@grep -E "FLW-006|FLW-008|CTS-0118" $(LOGS)/cts_tree.log | tail -4
 	$(TIME) $(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || { grep -E "ERROR|Error" $(LOGS)/cts.log; exit 1; }
 	@grep -E "FLW-0050|^worst slack|^tns|Design area" $(LOGS)/cts.log
 	@tail -1 $(LOGS)/cts.log
@@ -115,7 +117,7 @@ $(OUT)/cts.odb: $(STAMPS)/cts
 grt: $(OUT)/grt.odb
 
 $(STAMPS)/grt: FORCE $(OUT)/cts.odb
-	@$(STAMP) $@ $(OUT)/cts.odb flow/grt.tcl $(OR_COMMON)
+	@$(STAMP) $@ $(OUT)/cts.odb flow/grt.tcl flow/input_hold.tcl $(OR_COMMON)
 
 $(OUT)/grt.odb: $(STAMPS)/grt
 	@mkdir -p $(LOGS)
@@ -126,7 +128,7 @@ $(OUT)/grt.odb: $(STAMPS)/grt
 route: $(OUT)/route.odb
 
 $(STAMPS)/route: FORCE $(OUT)/grt.odb
-	@$(STAMP) $@ $(OUT)/grt.odb flow/route.tcl $(OR_COMMON)
+	@$(STAMP) $@ $(OUT)/grt.odb flow/route.tcl flow/port_nets.tcl $(OR_COMMON)
 
 $(OUT)/route.odb: $(STAMPS)/route
 	@mkdir -p $(LOGS)
@@ -137,13 +139,11 @@ $(OUT)/route.odb: $(STAMPS)/route
 eco: $(OUT)/eco.odb
 
 $(STAMPS)/eco: FORCE $(OUT)/route.odb
-	@$(STAMP) $@ $(OUT)/route.odb flow/eco.tcl $(OR_COMMON)
+	@$(STAMP) $@ $(OUT)/route.odb flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/eco_unroute.tcl flow/port_nets.tcl $(OR_COMMON)
 
 $(OUT)/eco.odb: $(STAMPS)/eco
 	@mkdir -p $(LOGS)
-	$(TIME) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { grep -E "ERROR|Error" $(LOGS)/eco.log; exit 1; }
-	@grep -E "violations|^worst slack|^tns" $(LOGS)/eco.log | tail -6
-	@tail -1 $(LOGS)/eco.log
+	$(TIME) flow/eco.sh "$(OPENROAD)" $(LOGS)
 
 finish: $(OUT)/final.gds
 

@@ -1,24 +1,33 @@
 # ---------------------------------------------------------------------------
-# cts.tcl: clock trees and repair at SS and FF
+# cts.tcl: repair at SS and FF on the built clock trees
 # ---------------------------------------------------------------------------
 source flow/auction_scheduler/setup.tcl
 source flow/util.tcl
 set_thread_count $threads
 
-read_db $out_dir/place.odb
+read_db $out_dir/cts_tree.odb
 source flow/libraries.tcl
-read_constraints $sdc_flow
-check_constrained
-source $platform_dir/setRC.tcl
+source flow/auction_scheduler/layer_rc.tcl
 set_dont_use $dont_use_place
 
 set reports $out_dir/reports
 file mkdir $reports
 
 # ---------------------------------------------------------------------------
-# Trees, port budgets and repair
+# Port budgets and repair
 # ---------------------------------------------------------------------------
-source flow/auction_scheduler/clock.tcl
+# The port budgets count from the tree's mean arrival, so the SDC is read
+# once the tree exists.
+set ::clock_tree_built 1
+read_constraints $sdc_flow
+check_constrained
+estimate_parasitics -placement
+source flow/input_hold.tcl
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+check_placement -verbose
 
 # ---------------------------------------------------------------------------
 # SLVT share after repair

@@ -1,70 +1,139 @@
 # ---------------------------------------------------------------------------
-# eco.tcl: timing ECO stage on the routed database
+# eco.tcl: timing ECO round on the routed database
 # ---------------------------------------------------------------------------
 source flow/auction_scheduler/setup.tcl
 source flow/util.tcl
 set_thread_count $threads
 
 read_db $out_dir/route.odb
+set libs_tt     [concat [cell_libs LVT TT] [cell_libs SLVT TT]]
+set lib_corners {ss tt ff}
 source flow/libraries.tcl
 set ::clock_tree_built 1
 read_constraints $sdc_flow
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+source flow/auction_scheduler/layer_rc.tcl
 set_dont_use $dont_use_place
 set reports $out_dir/reports
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------
-# Port net names
-# ---------------------------------------------------------------------------
-# A net named exactly as its bus port bit (ahb_hrdata[0]) has its SPEF nodes
-# read back as pins of that port (STA-1652), which leaves it without
-# parasitics. Such nets take a name of their own; wires stay as they are.
-set renamed 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getName] ne [$bterm getName] || ![string match {*\[*\]} [$net getName]]} continue
-  set name [regsub -all {\[([0-9]+)\]} [$net getName] {_\1}]_port
-  if {[$block findNet $name] ne "NULL"} {
-    utl::error FLW 95 "net $name exists already"
-  }
-  $net rename $name
-  incr renamed
-}
-utl::info FLW 96 "$renamed port nets renamed"
-
-# Extraction drops the router's patches, so the database is written first.
-write_db $out_dir/eco.odb
-
-# ---------------------------------------------------------------------------
 # Extracted timing
 # ---------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/route_renamed.spef
-read_spef -corner ss $out_dir/route_renamed.spef
-read_spef -corner ff $out_dir/route_renamed.spef
-utl::info FLW 90 [format "routed: setup %.1f ps, hold %.1f ps" \
-  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+# The route stage extracted with the port nets renamed; the same names are
+# given here. Extraction is not run again in this session, since it drops
+# the router's patches from the database that is written below.
+source flow/port_nets.tcl
+rename_port_nets
+foreach corner $lib_corners {
+  read_spef -corner $corner $out_dir/route.spef
+}
+
+proc eco_figures {} {
+  set slew [sta::max_slew_violation_count]
+  set cap  [sta::max_capacitance_violation_count]
+  return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] $slew $cap]
+}
+lassign [eco_figures] setup hold slew_misses cap_misses
+utl::info FLW 90 [format "routed: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+  $setup $hold $slew_misses $cap_misses]
 
 # ---------------------------------------------------------------------------
-# Repair
+# Repair with the router open
 # ---------------------------------------------------------------------------
-# No repair runs yet. Threshold swaps (63 to 77 LVT to SLVT twins) met setup
-# on this database, but the twins' M1 pins differ, so 212 nets were open in
-# LVS; a buffering round stopped in its incremental route with DRT-1231.
-# The routed database passes on unchanged.
+# The extraction here is sign-off's own, so small margins serve. Unchanged
+# cells are locked, so that only new and resized cells move; pin swaps and
+# buffer removal are left out, since they rewire cells that stay.
+set eco_setup_margin_ps 5
+set eco_hold_margin_ps  5
+
+if {$setup >= 0 && $hold >= 0 && $slew_misses == 0 && $cap_misses == 0} {
+  utl::info FLW 91 "routed database meets timing, no ECO round"
+  exit
+}
+
+# On run route-1 a round repaired to +5 ps on these figures, and sign-off's
+# extraction of the rerouted result then read -105 ps against -87 ps before,
+# since new and resized cells are timed on wire-load estimates here. The
+# round therefore runs only when asked for (ECO_ROUND=1).
+if {![info exists ::env(ECO_ROUND)] || $::env(ECO_ROUND) ne "1"} {
+  utl::info FLW 91 "ECO round not requested (ECO_ROUND), routed database passed on"
+  exit
+}
+
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clk_routing_layer-$max_routing_layer
+foreach {layer adjustment} $routing_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+set unchanged {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend unchanged $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_pin_swap -skip_buffer_removal
+repair_timing -hold -hold_margin $eco_hold_margin_ps
+
+# A resized cell may now overlap its neighbours, so it moves too.
+foreach inst $unchanged {
+  if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Every net of a new, resized or moved cell is routed again. A pin of an
+# unchanged neighbour can then lose its access point (DRT-1231); eco.sh
+# routes that cell's nets again and retries.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  lappend changed $inst
+}
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  odb::dbWire_destroy [$net getWire]
+}
+utl::info FLW 92 "[llength $changed] cells changed, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# Rows beside SLVT cells take the fill of their own implant.
+set fill_masters {}
+foreach cell $fill_cells {
+  lappend fill_masters $cell [regsub {_L$} $cell _SL]
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
 
 lassign [slvt_share] slvt cells
 utl::info FLW 50 [format "SLVT cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
-
-# ---------------------------------------------------------------------------
-# Reports and database
-# ---------------------------------------------------------------------------
-report_checks -path_delay max -corner ss -group_path_count 5 -digits 1 > $reports/eco_setup_ss.rpt
-report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $reports/eco_hold_ff.rpt
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
+lassign [eco_figures] setup hold slew_misses cap_misses
+utl::info FLW 93 [format "repaired, with estimates for the new wires: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+  $setup $hold $slew_misses $cap_misses]
+write_db $out_dir/eco_placed.odb

@@ -9,8 +9,7 @@ read_db $out_dir/cts.odb
 source flow/libraries.tcl
 set ::clock_tree_built 1
 read_constraints $sdc_flow
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+source flow/auction_scheduler/layer_rc.tcl
 set_dont_use $dont_use_place
 
 set reports $out_dir/reports
@@ -39,8 +38,10 @@ report_worst_slack -min -digits 1
 # ---------------------------------------------------------------------------
 # Repair with routed estimates
 # ---------------------------------------------------------------------------
+# Slew and capacitance keep 20% in hand for the routed wires.
+source flow/input_hold.tcl
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement

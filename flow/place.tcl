@@ -18,7 +18,7 @@ source flow/scan_stitch.tcl
 
 read_constraints $sdc_flow
 check_constrained
-source $platform_dir/setRC.tcl
+source flow/auction_scheduler/layer_rc.tcl
 set_dont_use $dont_use_place
 
 # ---------------------------------------------------------------------------

@@ -19,7 +19,7 @@ check_supplies
 # ---------------------------------------------------------------------------
 read_constraints $sdc_flow
 check_constrained
-source $platform_dir/setRC.tcl
+source flow/auction_scheduler/layer_rc.tcl
 set_dont_use $dont_use_place
 
 # ---------------------------------------------------------------------------

@@ -43,6 +43,8 @@ check_antennas -report_file $reports/antenna.rpt
 # patches.
 write_db $out_dir/route.odb
 
+source flow/port_nets.tcl
+rename_port_nets
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/route.spef

@@ -1,65 +1,84 @@
 # ---------------------------------------------------------------------------
-# scan_enable_tree.tcl: two-level buffer tree for scan_en
+# scan_enable_tree.tcl: clustered buffer tree for scan_en
 # ---------------------------------------------------------------------------
-# scan_en reaches every scan flop and clock gate, some 7,000 pins, within
-# 60% of the core period. repair_design alone drives such a net through a
-# chain of slew buffers that is several times too slow, so the loads are
-# split into tiles of the core first, each with a buffer at its centre of
-# gravity, fed from one buffer at the centre of the tiles.
+# scan_en reaches every scan flop and clock gate, some 8,300 pins. A tile
+# buffer over 680 loads routed to 465 ps of slew, against 320 ps at SS, so
+# the loads are split by location into clusters of at most 32, each driven
+# by one buffer at its centre of gravity. The buffers are clustered the
+# same way, eight to a driver, until one level is left on the port. The
+# fanouts and their reason are given in the specification (scan enable).
 
-set block   [ord::get_db_block]
-set core    [$block getCoreArea]
-set buffer  [[ord::get_db] findMaster $scan_enable_buffer]
-set columns [lindex $scan_enable_tiles 0]
-set rows    [lindex $scan_enable_tiles 1]
+set block        [ord::get_db_block]
+set leaf_master  [[ord::get_db] findMaster $scan_enable_leaf_buffer]
+set upper_master [[ord::get_db] findMaster $scan_enable_buffer]
+
+# Splits {x y object} triples at the median of the longer side until no
+# group holds more than limit.
+proc split_by_location {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis   [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_by_location [lrange $sorted $half end] $limit]]
+}
 
 set scan_enable [[$block findBTerm scan_en] getNet]
-set loads {}
+set items {}
 foreach iterm [$scan_enable getITerms] {
   if {[$iterm isInputSignal]} {
-    lappend loads $iterm
+    lassign [$iterm getAvgXY] found x y
+    lappend items [list $x $y $iterm]
   }
 }
+set load_count [llength $items]
 
-# Loads by tile
-foreach iterm $loads {
-  lassign [[$iterm getInst] getLocation] x y
-  set column [expr {min($columns - 1, max(0, ($x - [$core xMin]) * $columns / [$core dx]))}]
-  set row    [expr {min($rows - 1, max(0, ($y - [$core yMin]) * $rows / [$core dy]))}]
-  lappend tile_loads($column,$row) $iterm
+# Levels from the loads up
+set level  0
+set limit  $scan_enable_leaf_fanout
+set master $leaf_master
+while {[llength $items] > $scan_enable_upper_fanout || $level == 0} {
+  set drivers {}
+  set index 0
+  foreach group [split_by_location $items $limit] {
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      incr sum_x [lindex $item 0]
+      incr sum_y [lindex $item 1]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    set name   scan_enable_${level}_${index}
+    set net    [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach item $group {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend drivers [list $x $y [$buffer findITerm A]]
+    incr index
+  }
+  utl::info FLW 60 "scan_en level $level: $index buffers over [llength $items] loads"
+  set items  $drivers
+  set limit  $scan_enable_upper_fanout
+  set master $upper_master
+  incr level
 }
 
-# Trunk buffer at the centre of the core
-set trunk_net [odb::dbNet_create $block scan_enable_trunk]
-set trunk     [odb::dbInst_create $block $buffer scan_enable_trunk_buffer]
-[$trunk findITerm A] connect $scan_enable
-[$trunk findITerm Y] connect $trunk_net
-$trunk setLocation [expr {[$core xMin] + [$core dx] / 2}] [expr {[$core yMin] + [$core dy] / 2}]
-$trunk setPlacementStatus PLACED
-
-# One buffer a tile, at the centre of gravity of its loads
-foreach tile [lsort [array names tile_loads]] {
-  lassign [split $tile ,] column row
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $tile_loads($tile) {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set count [llength $tile_loads($tile)]
-  set name  scan_enable_tile_${column}_${row}
-  set net   [odb::dbNet_create $block $name]
-  set leaf  [odb::dbInst_create $block $buffer ${name}_buffer]
-  [$leaf findITerm A] connect $trunk_net
-  [$leaf findITerm Y] connect $net
-  $leaf setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-  $leaf setPlacementStatus PLACED
-  foreach iterm $tile_loads($tile) {
-    $iterm disconnect
-    $iterm connect $net
-  }
+# The top level hangs on the port
+foreach item $items {
+  [lindex $item 2] connect $scan_enable
 }
-
 global_connect
-utl::info FLW 60 "scan_en: [llength $loads] loads in [array size tile_loads] tiles"
+utl::info FLW 61 "scan_en: $load_count loads, $level levels below the port"

@@ -23,8 +23,7 @@ if {[info exists ::env(SPEF_SS)] && [info exists ::env(SPEF_FF)]} {
   read_spef -corner ss $::env(SPEF_SS)
   read_spef -corner ff $::env(SPEF_FF)
 } else {
-  source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer M5
+  source flow/auction_scheduler/layer_rc.tcl
   estimate_parasitics -placement
 }
 report_worst_slack -max > /dev/null

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# clock.tcl: auction scheduler clock trees and post-tree repair
+# clock.tcl: auction scheduler clock trees
 # ---------------------------------------------------------------------------
 # ---------------------------------------------------------------------------
 # Tree wires and buffers
@@ -18,57 +18,65 @@ set sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
-  lappend sram_clock_pins $pin [$pin getNet]
+  lappend sram_clock_pins $pin
   $pin disconnect
 }
 
 # ---------------------------------------------------------------------------
 # Trees
 # ---------------------------------------------------------------------------
-# The tree is LVT. The tree builder cannot find the masters of its dummy
-# loads with two corners loaded (CTS-0118), so it balances without them.
+# The tree is LVT. Leaf clusters are kept to 16 sinks within 40 um, so that
+# the clock pins stay under 60 ps of slew at TT once routed; the default
+# clusters reached 66 ps.
+set clock_leaf_sinks    16
+set clock_leaf_diameter 40
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
-clock_tree_synthesis -dont_use_dummy_load -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -apply_ndr none
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_leaf_sinks \
+  -sink_clustering_max_diameter $clock_leaf_diameter -balance_levels -apply_ndr none
 repair_clock_nets
 unset_dont_use $slvt_cells
-set_dont_use $dont_use_place
 
-# Each SRAM takes the leaf net of the nearest buffer of the ungated register
-# tree (clk_regs). The leaves named after clk itself drive the clock gates
-# and arrive some 150 ps earlier.
-foreach {pin root_net} $sram_clock_pins {
+# Each SRAM gets a buffer of its own, a sibling of the nearest leaf buffer
+# of the ungated register tree (clk_regs), so that it is clocked with the
+# flops and adds no load to a leaf. The leaves named after clk itself drive
+# the clock gates and arrive some 150 ps earlier.
+set block [ord::get_db_block]
+foreach pin $sram_clock_pins {
   lassign [$pin getAvgXY] found x y
   set nearest ""
   set best 0
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if {![regexp {^clkbuf_leaf_[0-9]+_clk_regs$} [$inst getName]]} continue
-    set output [$inst findITerm Y]
-    if {[$output getNet] eq "NULL"} continue
+    if {[[$inst findITerm Y] getNet] eq "NULL"} continue
     lassign [$inst getLocation] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$nearest eq "" || $distance < $best} {
-      set nearest [$output getNet]
+      set nearest $inst
       set best $distance
     }
   }
   if {$nearest eq ""} {
     utl::error FLW 80 "no clk leaf buffer found for [[$pin getInst] getName]"
   }
-  $pin connect $nearest
-  utl::info FLW 81 "[[$pin getInst] getName] clocked from [$nearest getName], [expr {$best / 1000.0}] um away"
+  set sram   [[$pin getInst] getName]
+  set name   clkbuf_sram_[regsub -all {[^A-Za-z0-9]} $sram _]
+  set net    [odb::dbNet_create $block $name]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $net setSigType CLOCK
+  $pin connect $net
+  # Beside the pin, outside the macro's halo on the edge that holds it
+  set halo [expr {int(3.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set box  [[$pin getInst] getBBox]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    $buffer setLocation [expr {[$box xMin] - $halo - [[$buffer getMaster] getWidth]}] $y
+  } else {
+    $buffer setLocation [expr {[$box xMax] + $halo}] $y
+  }
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 81 "$sram clocked by $name beside [$nearest getName], [expr {$best / 1000.0}] um away"
 }
-
-# ---------------------------------------------------------------------------
-# Port budgets and repair
-# ---------------------------------------------------------------------------
-# The port budgets count from the tree's mean arrival, so the SDC is read
-# again once the tree exists.
-set ::clock_tree_built 1
-read_sdc $sdc_flow
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
-check_placement -verbose

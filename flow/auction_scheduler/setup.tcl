@@ -80,11 +80,13 @@ set pin_layer_ver    M5
 set dont_use_place      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 set place_density       0.62
 set scan_flop_map       {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set scan_enable_buffer  BUFx16f_ASAP7_75t_L
-set scan_enable_tiles   {4 3}
+set scan_enable_leaf_buffer  BUFx6f_ASAP7_75t_L
+set scan_enable_buffer       BUFx12f_ASAP7_75t_L
+set scan_enable_leaf_fanout  32
+set scan_enable_upper_fanout 8
 set slvt_max_share      0.32
-set setup_margin_ps     10
-set hold_margin_ps      5
+set setup_margin_ps     30
+set hold_margin_ps      10
 
 # ---------------------------------------------------------------------------
 # Routing

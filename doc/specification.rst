@@ -329,8 +329,13 @@ and acknowledge and a held address and data bundle.
 Every flip-flop has a synchronous reset or none, because no ASAP7 scan
 flip-flop has an asynchronous reset. ``rst_n`` enters through ``sync_2ff``
 (``u_reset_sync``), and the core acts on the synchronized value.
-``ahb_hresetn`` is released synchronously to ``hclk`` and is timed as an
-ordinary input through one register stage. The effects and minimum lengths
+``ahb_hresetn`` may be asserted at any time, as AHB-Lite allows, so its
+assertion reaches the AHB side only through ``sync_2ff``
+(``u_bus_reset_sync``). While the synchronized copy is high it holds the
+AHB side live, and the request flop and the bundle's clock gate cannot see
+different values of an edge. Its release is synchronous to ``hclk`` and
+passes straight through, timed as an ordinary input, so an access in the
+first cycle after it is taken. The effects and minimum lengths
 are given in the interface specification, section 9.
 
 7.3 Clock gating
@@ -554,6 +559,69 @@ the closes of this many events that each close a full group of four.
 
 The cell figures scale the plan's 7,500 cells at 32 entries, about 234 cells
 an entry, and are estimates.
+
+10.7 Wire estimates and repair margins
+--------------------------------------
+
+The flow times placement and global routing with per-layer wire resistance
+and capacitance fitted to the kit's extraction rules. A least-squares fit
+of extracted wire capacitance and resistance against routed length per
+layer, over the 4,534 nets longer than 30 um of run route-1, gave the
+values below. The platform's values, correlated on other designs, read
+this block's wires 15% low in capacitance and 17 to 93% low in resistance
+(the lower layers carry the vias' share). On the worst path of run route-1
+four cells drove 126 to 231 um of M5 and M6, and global routing read
++10.9 ps where extraction read -87.3 ps.
+
+.. table:: Fitted wire values (scripts/fit_layer_rc.py)
+
+   ====== ============= ============ ==================
+   Layer  R (kohm/um)   C (fF/um)    C against platform
+   ====== ============= ============ ==================
+   M2     0.0893        0.216        1.17
+   M3     0.0513        0.159        1.03
+   M4     0.0293        0.234        1.24
+   M5     0.0231        0.160        0.93
+   M6     0.0138        0.216        1.23
+   M7     0.0153        0.159        1.08
+   ====== ============= ============ ==================
+
+The fit leaves a relative error of 15% rms on a net's capacitance. A path
+at the limit has about six long nets, each with some 40 ps of
+wire-dependent delay, so the random part is about sqrt(6) x 0.15 x 40 =
+15 ps, and twice that is covered. The setup margin of repair is therefore
+30 ps. The hold margin is 10 ps for register paths, where run route-1 lost
+about 10 ps from global routing to extraction. Inputs are counted by
+sign-off from the register nearest the tree's mean arrival, and the routed
+tree moved capturing registers by up to 26 ps against it, so the flow
+alone asks inputs for 30 ps of hold. Slew and capacitance keep 20% in hand
+after the tree.
+
+10.8 Scan enable tree
+---------------------
+
+``scan_en`` drives about 8,270 pins (every SE pin and every clock gate's
+test enable). Its loads are split by location into clusters of at most 32,
+each driven by a ``BUFx6f`` at the cluster's centre. 32 SE pins of 1.05 fF
+and some 15 fF of wire make about 50 fF, which keeps the slew near 50 ps
+at SS, far under the 320 ps limit. The drivers are clustered the same way,
+at most eight to a ``BUFx12f``, until at most eight remain on the port.
+This gives 331, 64 and 8 buffers on three levels and about 150 ps of
+insertion delay, which the 10 ns shift cycle absorbs. The tree is timed in
+``shift``. In ``func`` the port is held low by case analysis.
+
+10.9 Clock trees
+----------------
+
+The trees are built with the SS corner alone, so that the tree builder can
+use its dummy loads to balance gated against free branches. Leaf clusters
+hold at most 16 sinks within 40 um, to keep the clock-pin slew under
+60 ps. The tree is LVT, with ``BUFx12`` at the root. Each SRAM clock pin
+gets a buffer of its own, driven from the same net as the nearest leaf
+buffer of the ungated register tree, so that the SRAMs are clocked with the
+registers and add no load to a leaf. Timing repair then runs with both
+corners loaded. The figures of the tree are given in the README for the
+run that made them.
 
 11 Sign-off plan
 ================

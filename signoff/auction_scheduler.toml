@@ -42,21 +42,45 @@ model = ["sim/fakeram7_256x32.v"]
 # Power and IR drop
 # ---------------------------------------------------------------------------
 # Feed points on the M9 straps at an assumed bump pitch of 50 um per rail,
-# the two rails alternating every 25 um along a row (integration notes,
-# section 6). Written by scripts/bump_sources.tcl from the floorplan.
+# the two rails alternating every 25 um along a row, each bump on a 16 um
+# pad that feeds the strap of its net under it at five points 4 um apart
+# (integration notes, section 6). Written by scripts/bump_sources.tcl from
+# the floorplan.
 
 [power]
 sources.VDD = [
-  ["M9", 7.280, 12.500], ["M9", 7.280, 62.500], ["M9", 7.280, 112.500],
-  ["M9", 72.080, 12.500], ["M9", 72.080, 62.500], ["M9", 72.080, 112.500],
-  ["M9", 115.280, 12.500], ["M9", 115.280, 62.500], ["M9", 115.280, 112.500],
-  ["M9", 158.480, 12.500], ["M9", 158.480, 62.500], ["M9", 158.480, 112.500],
+  ["M9", 115.280, 104.500], ["M9", 115.280, 108.500], ["M9", 115.280, 112.500], ["M9", 115.280, 116.500],
+  ["M9", 115.280, 12.500], ["M9", 115.280, 120.500], ["M9", 115.280, 16.500], ["M9", 115.280, 20.500],
+  ["M9", 115.280, 4.500], ["M9", 115.280, 54.500], ["M9", 115.280, 58.500], ["M9", 115.280, 62.500],
+  ["M9", 115.280, 66.500], ["M9", 115.280, 70.500], ["M9", 115.280, 8.500], ["M9", 158.480, 104.500],
+  ["M9", 158.480, 108.500], ["M9", 158.480, 112.500], ["M9", 158.480, 116.500], ["M9", 158.480, 12.500],
+  ["M9", 158.480, 120.500], ["M9", 158.480, 16.500], ["M9", 158.480, 20.500], ["M9", 158.480, 4.500],
+  ["M9", 158.480, 54.500], ["M9", 158.480, 58.500], ["M9", 158.480, 62.500], ["M9", 158.480, 66.500],
+  ["M9", 158.480, 70.500], ["M9", 158.480, 8.500], ["M9", 7.280, 104.500], ["M9", 7.280, 108.500],
+  ["M9", 7.280, 112.500], ["M9", 7.280, 116.500], ["M9", 7.280, 12.500], ["M9", 7.280, 120.500],
+  ["M9", 7.280, 16.500], ["M9", 7.280, 20.500], ["M9", 7.280, 4.500], ["M9", 7.280, 54.500],
+  ["M9", 7.280, 58.500], ["M9", 7.280, 62.500], ["M9", 7.280, 66.500], ["M9", 7.280, 70.500],
+  ["M9", 7.280, 8.500], ["M9", 72.080, 104.500], ["M9", 72.080, 108.500], ["M9", 72.080, 112.500],
+  ["M9", 72.080, 116.500], ["M9", 72.080, 12.500], ["M9", 72.080, 120.500], ["M9", 72.080, 16.500],
+  ["M9", 72.080, 20.500], ["M9", 72.080, 4.500], ["M9", 72.080, 54.500], ["M9", 72.080, 58.500],
+  ["M9", 72.080, 62.500], ["M9", 72.080, 66.500], ["M9", 72.080, 70.500], ["M9", 72.080, 8.500],
 ]
 sources.VSS = [
-  ["M9", 47.280, 12.500], ["M9", 47.280, 62.500], ["M9", 47.280, 112.500],
-  ["M9", 90.480, 12.500], ["M9", 90.480, 62.500], ["M9", 90.480, 112.500],
-  ["M9", 133.680, 12.500], ["M9", 133.680, 62.500], ["M9", 133.680, 112.500],
-  ["M9", 176.880, 12.500], ["M9", 176.880, 62.500], ["M9", 176.880, 112.500],
+  ["M9", 133.680, 104.500], ["M9", 133.680, 108.500], ["M9", 133.680, 112.500], ["M9", 133.680, 116.500],
+  ["M9", 133.680, 12.500], ["M9", 133.680, 120.500], ["M9", 133.680, 16.500], ["M9", 133.680, 20.500],
+  ["M9", 133.680, 4.500], ["M9", 133.680, 54.500], ["M9", 133.680, 58.500], ["M9", 133.680, 62.500],
+  ["M9", 133.680, 66.500], ["M9", 133.680, 70.500], ["M9", 133.680, 8.500], ["M9", 176.880, 104.500],
+  ["M9", 176.880, 108.500], ["M9", 176.880, 112.500], ["M9", 176.880, 116.500], ["M9", 176.880, 12.500],
+  ["M9", 176.880, 120.500], ["M9", 176.880, 16.500], ["M9", 176.880, 20.500], ["M9", 176.880, 4.500],
+  ["M9", 176.880, 54.500], ["M9", 176.880, 58.500], ["M9", 176.880, 62.500], ["M9", 176.880, 66.500],
+  ["M9", 176.880, 70.500], ["M9", 176.880, 8.500], ["M9", 47.280, 104.500], ["M9", 47.280, 108.500],
+  ["M9", 47.280, 112.500], ["M9", 47.280, 116.500], ["M9", 47.280, 12.500], ["M9", 47.280, 120.500],
+  ["M9", 47.280, 16.500], ["M9", 47.280, 20.500], ["M9", 47.280, 4.500], ["M9", 47.280, 54.500],
+  ["M9", 47.280, 58.500], ["M9", 47.280, 62.500], ["M9", 47.280, 66.500], ["M9", 47.280, 70.500],
+  ["M9", 47.280, 8.500], ["M9", 90.480, 104.500], ["M9", 90.480, 108.500], ["M9", 90.480, 112.500],
+  ["M9", 90.480, 116.500], ["M9", 90.480, 12.500], ["M9", 90.480, 120.500], ["M9", 90.480, 16.500],
+  ["M9", 90.480, 20.500], ["M9", 90.480, 4.500], ["M9", 90.480, 54.500], ["M9", 90.480, 58.500],
+  ["M9", 90.480, 62.500], ["M9", 90.480, 66.500], ["M9", 90.480, 70.500], ["M9", 90.480, 8.500],
 ]
 
 # ---------------------------------------------------------------------------

@@ -91,9 +91,10 @@ ones (R11 to R18). They are listed below with the run that covers each.
 3 Findings of the second reading
 ================================
 
-A second reading of the revised plan found five more cases (S1 to S5). Each
-of them breaks a stated rule or stops the block, so all are rated serious.
-They are listed below in the same form.
+A second reading of the revised plan found five more cases (S1 to S5). A
+reading of the fabric reset against an assertion at any time, which AHB-Lite
+allows, found a sixth (S6). Each of them breaks a stated rule or stops the
+block, so all are rated serious. They are listed below in the same form.
 
 .. table:: Findings of the second reading
 
@@ -109,12 +110,20 @@ They are listed below in the same form.
    S3   A host write after a fence timeout arrives     serious  RETIRE carries the tag and acts only on    test=fences, close link    passed
         after the late fence and retires the next               the awaited, timed-out tag (interface      model
         close's tag.                                            specification, section 7.4).
-   S4   An expiry waiting for a slot closes a new      serious  A waiting expiry is cancelled when its     test=timebase, group stage passed
-        auction that has reused its row.                        auction closes (interface specification,   model
-                                                                section 6.6).
+   S4   An expiry waiting for a slot closes a new      serious  A waiting expiry is cancelled when its     test=timebase, directed    passed
+        auction that has reused its row.                        auction closes (interface specification,   (room contest, cancel
+                                                                section 6.6).                              before reuse); group
+                                                                                                           stage model
    S5   With the close queue full, the book link       serious  The book engine must return fences without test=backpressure, close   passed
         stalls, and a book engine that holds its fence          waiting for the event link (interface      link model
         until an event is accepted deadlocks.                   specification, section 5.4).
+   S6   ahb_hresetn may fall at any time. A fall       serious  The fall reaches the AHB side through a    test=fabric_reset: falls   passed
+        close to an hclk edge set the request flop              two-flop synchronizer, ORed with the raw   between edges in each
+        while the bundle's clock gate missed the                input, and the synchronous release passes  cycle of a read and a
+        edge, so the core repeated the previous                 straight through. The reset is low for at  write of CONTROL, at the
+        access with its stale address and data.                 least 4 hclk cycles and high for 2 before  minimum lengths
+                                                                it falls again (interface specification,
+                                                                section 9.2).
    ==== ============================================== ======== ========================================== ========================== ======
 
 4 Coverage
@@ -135,3 +144,11 @@ the index address pins, and R17 stays open because the IR check could not
 run to a result on that layout. R11 is covered by gate-level runs from
 random starts (sign-off's gatesim, passing on both netlists in route-1) and
 by the four-state run of the final netlist.
+
+S6 and the directed runs that now cover S4 were added later. They stand at
+passed because the twelve bench runs, line and branch coverage and the
+mutants pass under ``signoff run --only bench,coverage,mutants`` on the RTL
+of commit 2792d1c. Those runs are simulations without delays, so they cannot
+show the race of S6 itself. They show that the AHB side holds the fall back by
+two edges, that a fall in any cycle of an access gives either the requested
+access or none, and that the reset acts within its minimum length.

@@ -12,60 +12,106 @@ Auction scheduler: integration notes
 The auction scheduler is a hard block on ASAP7 that keeps the open
 price-improvement auctions of one matching engine and sends their closes to
 the book engine. The chip carries eight copies, one for each matching
-engine. This instance is the one hardened, and the other seven are copies of
-it. The block is not signed off yet, and no view has been built, so every
-figure below is the plan's and not a measured one.
+engine, all of this one layout. The block has one level: it is hardened
+flat, holds no hardened partition, and so needs no flat timing across a
+hierarchy and no sharing of its IR limit between levels. The figures of
+this document come from run @RUN@ (commit @COMMIT@) unless a row names
+another source. @STATUS@
 
 2 Outline and pins
 ==================
 
-The core outline is a rectangle of 1.5:1 at 56% utilization of cells and
-macros. The plan's figure is about 188 um by 125 um. The outline is fixed at
-RTL freeze from the first synthesis, and the LEF of that run gives the final
-size. The eleven macros stand in bands along the north and south edges.
+The die is 187.65 x 125.82 um (core 185.49 x 123.66 um, 1.08 um margin),
+fixed at the RTL freeze. The eleven SRAMs stand in bands along the north and
+south edges. Signal pins are on M4 (west and east edges) and M5 (north and
+south edges); the supply pins are the M9 straps. Every data input and output
+is registered at the port. The pins by edge, as the LEF view of run route-1
+gives them, are listed below.
 
-The pins are placed by interface on these edges. Every data input and
-output is registered at the port, and the budget is the delay that the block
-allows outside it.
+.. table:: Pin map
 
-.. table:: Pins and port budgets
+   ========================== ====== ====== ===== ==========================
+   Ports                      Edge   Layer  Pins  Span (um)
+   ========================== ====== ====== ===== ==========================
+   ``book_*``                 west   M4     205   y 47.3 to 78.5
+   ``gw_*``, ``pub_*``        east   M4     164   y 47.3 to 92.7
+   ``hclk``, ``ahb_*``,       north  M5     118   x 140.6 to 182.3
+   ``tbase_*``
+   ``clk``, ``rst_n``,        south  M5     19    x 138.9 to 174.0
+   ``scan_*``
+   ========================== ====== ====== ===== ==========================
 
-   ======================= ====== ===== ====== =============================
-   Ports                   Edge   Pins  Clock  Budget outside the block
-   ======================= ====== ===== ====== =============================
-   ``book_*``              west   205   clk    500 ps
-   ``gw_*``, ``pub_*``     east   164   clk    650 ps
-   ``hclk``, ``ahb_*``     north  86    hclk   1,000 ps
-   ``tbase_*``             north  32    clk    625 ps
-   ``clk``, ``rst_n``      south  2     clk    ``rst_n`` by a maximum delay
-   ``scan_*``              south  17    both   40% of the period
-   ======================= ====== ===== ====== =============================
+Copies must sit on the routing grid of the top. In a test with one copy in
+an empty top, an offset of 20.16 um (a multiple of 0.144 um) gave access to
+all 506 signal pins, and 20.0 um did not (DRT-0073).
 
-3 Clocks and resets
-===================
+3 Clocks
+========
 
 ``clk`` runs at 800 MHz and ``hclk`` at 400 MHz. The block treats them as
-asynchronous, so they may come from one source or from two. In the ``shift``
-mode both run at 100 MHz with ``scan_en`` at 1.
+asynchronous, so they may come from one source or from two. In the
+``shift`` mode both run at 100 MHz with ``scan_en`` at 1. The insertion
+delays below let the top balance its own tree against the block's, and the
+port budgets count from the mean register arrival, so a top that delivers
+each clock at its port can use them as given.
 
-The resets and their minimum lengths are given in the interface
-specification, section 9, and are summarized below.
+.. table:: Clock trees (@RUN@, extracted)
+
+   ====== ====== ============== ============== ============== ==========
+   Clock  Corner Insertion min  Insertion mean Insertion max  Skew
+   ====== ====== ============== ============== ============== ==========
+   @CLOCK_ROWS@
+   ====== ====== ============== ============== ============== ==========
+
+The skew between the registers at the ports and the mean arrival, which
+the port budgets depend on, is @PORT_SKEW@.
+
+4 Port budgets
+==============
+
+The budget is the part of the period that the block leaves outside it. The
+budgets by interface and mode are as follows.
+
+.. table:: Port budgets
+
+   ======================= ====== ====== ============ =========================
+   Ports                   Clock  Mode   Period       Budget outside the block
+   ======================= ====== ====== ============ =========================
+   ``book_*``              clk    func   1,250 ps     500 ps
+   ``gw_*``, ``pub_*``     clk    func   1,250 ps     650 ps
+   ``tbase_*``             clk    func   1,250 ps     625 ps
+   ``ahb_*``               hclk   func   2,500 ps     1,000 ps
+   ``scan_in``, ``scan_out`` clk  func   1,250 ps     500 ps (chain 7: 1,000 ps on hclk)
+   every port              both   shift  10 ns        4 ns
+   ``rst_n``               --     both   --           1,250 ps maximum delay
+   ======================= ====== ====== ============ =========================
+
+Two arcs are combinational: ``ahb_hresetn`` drives ``ahb_hreadyout`` high
+and ``ahb_hresp`` low in the cycle that it falls (97 ps and 174 ps at SS in
+run route-1), as AHB-Lite asks of a subordinate in reset.
+
+5 Resets
+========
+
+The resets, their behaviour and minimum lengths are listed below (interface
+specification, section 9).
 
 .. table:: Resets
 
-   =============== ====================================== ==========================
-   Reset           Behaviour                              Minimum low time
-   =============== ====================================== ==========================
-   ``rst_n``       asynchronous, synchronized inside      8 ``hclk`` cycles (20 ns,
-                                                          16 ``clk`` cycles)
-   ``ahb_hresetn`` released synchronously to ``hclk``     1 ``hclk`` cycle
-   =============== ====================================== ==========================
+   =============== ============================================= ===========================
+   Reset           Behaviour                                     Minimum length
+   =============== ============================================= ===========================
+   ``rst_n``       asynchronous, synchronized inside             low 8 ``hclk`` cycles
+                                                                 (16 ``clk`` cycles)
+   ``ahb_hresetn`` asserted at any time, synchronized inside;    low 4 ``hclk`` cycles,
+                   released synchronously to ``hclk``            high 2 before it falls again
+   =============== ============================================= ===========================
 
 After ``rst_n`` ends, the core clears its memories for 256 cycles and takes
 no event or start until then. ``ahb_hresetn`` resets only the AHB side, and
-the core keeps running (interface specification, section 9.2).
+the core keeps running.
 
-4 Book engine
+6 Book engine
 =============
 
 The book engine must return each fence without waiting for any book event
@@ -76,68 +122,125 @@ acceptance deadlocks the link. One close is in flight at a time. A lost
 fence is recovered by the host through the fence timeout and the RETIRE
 register (interface specification, sections 7.3 and 7.4).
 
-5 Timebase
+7 Timebase
 ==========
 
 ``tbase_time`` must be synchronous to ``clk``, because it is sampled on every
 edge and timed with a 625 ps input budget. It should step forward by zero or
 more ticks between samples. A backward step is flagged in STATUS and holds
 the walker, and no auction then expires early (interface specification,
-section 6.4). Auction windows are 1 to 255 ticks. The walker handles about
-three slots in eight core cycles at full load, an estimate from the
-specification, section 6. A timebase that advances faster on average makes
-expiries late but loses none.
+section 6.4). Auction windows are 1 to 255 ticks.
 
-6 Power
-=======
-
-The supply pins are on M9. The block's mesh uses M8 and M9 for power only,
-and its signals route on M1 to M7. The static drop of the block is held
-within 3% per rail with feed points on the M9 straps at the chip's bump
-pitch, taken as 50 um for each rail, with VDD and VSS bumps alternating
-every 25 um along a row. That feed is an assumption of the block that the
-chip must keep. The
-3% is the block's share, and the chip's own drop from the bumps to those
-points adds to it, so the chip budget must leave room for both. The SRAM
-powers used for the analysis are estimates, 1.8 mW per ``fakeram_256x64``
-and 1.0 mW for the ``fakeram7_256x32``, or 19.0 mW a copy.
-
-7 Scan
+8 Scan
 ======
 
 Every flip-flop lies on one of eight chains, from ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 6 are on ``clk`` and chain 7 on ``hclk``, and no
-chain mixes domains. The scan flip-flop has only an inverting output, so a
-chain inverts the data of some stages. The eight copies bring 64 chains to
-the chip.
+``scan_out[i]``, shifted at 100 MHz with ``scan_en`` at 1. The chains are
+listed below. The scan flip-flop has only an inverting output, so a chain
+inverts the data of some stages. The eight copies bring 64 chains to the
+chip.
 
-8 Memories
-==========
+.. table:: Scan chains (@RUN@)
+
+   ======== ====== ============
+   Chains   Clock  Length
+   ======== ====== ============
+   @CHAIN_ROWS@
+   ======== ====== ============
+
+9 Power
+=======
+
+The supply pins are the M9 straps (1.6 um wide, one strap of each net every
+21.6 um). M8 and M9 carry power only, and signals route on M1 to M7. The
+static drop is held within 3% per rail (18.9 mV at 0.63 V). It is computed
+with feed points on the M9 straps at an assumed bump pitch of 50 um for
+each rail, VDD and VSS bumps alternating every 25 um along a row, each bump
+on a 16 um pad that feeds the strap of its net under it. This feed is an
+assumption of the block that the chip must keep. With one point a bump in
+place of a pad, the drop of run route-1 read 4.5% on VDD and 5.0% on VSS,
+so the pad's width counts. The 3% is the block's share, and the chip's own
+drop from the bumps adds to it.
+
+The SRAM views carry no usable power, so the analysis uses the estimates
+below.
+
+.. table:: SRAM power (estimates)
+
+   ===================== ======= ============ =========
+   Macro                 Count   Each         Total
+   ===================== ======= ============ =========
+   ``fakeram_256x64``    10      1.8 mW       18.0 mW
+   ``fakeram7_256x32``   1       1.0 mW       1.0 mW
+   all SRAMs             11                   19.0 mW
+   ===================== ======= ============ =========
+
+The drop analysis places each SRAM's power at its own supply pins. The
+block's power and drop are as follows.
+
+.. table:: Power and drop (@RUN@)
+
+   ===================== ================================================
+   Figure                Value
+   ===================== ================================================
+   @POWER_ROWS@
+   ===================== ================================================
+
+10 Memories
+===========
 
 The memory release withdraws the 256x128 shape. The block uses only ten
-``fakeram_256x64`` and one ``fakeram7_256x32``, and its flow fails on any
-reference to the withdrawn shape. The kit gives these macros typical-only
-timing and no layout, so their timing figures are estimates and they appear
-in the GDS as cells without a layout of their own.
+``fakeram_256x64`` and one ``fakeram7_256x32``. ``scripts/make_platform.sh``
+copies the ASAP7 platform of the flow into ``build/platform/asap7`` at run
+time, deletes every view of ``fakeram_256x128`` (LEF, Liberty, Verilog and
+layout) and every configuration line that names it, fails if any file
+still names it, and writes a content manifest that every later stage uses
+as its stamp. The flow reads only that copy (``PLATFORM_DIR``), so a netlist
+that names the withdrawn macro cannot be built: ``make check-withdrawn``
+feeds such a netlist (``tests/cases/flow_fakeram_256x128.v``) to the
+floorplan and passes only if it stops on the missing macro.
 
-9 Hand-off views
-================
+The kit gives the SRAMs typical-only timing, derated by 10% in every
+corner, and no layout. Every path into or out of an SRAM, the drop at the
+SRAMs and the SRAM power are therefore estimates, and the SRAMs appear in
+the GDS as cells without a layout of their own.
 
-``make handoff`` builds the hand-off views from the routed database. They are
-as follows.
+11 What the top provides
+========================
+
+For each of the eight copies the top must provide ``clk`` and ``hclk`` at the
+block's clock ports, balanced against the insertion delays of section 3;
+``rst_n`` within its maximum delay, and ``ahb_hresetn`` released
+synchronously to ``hclk``; the book engine's fence rule of section 6; a
+``tbase_time`` synchronous to ``clk``; bumps over the block at the pitch and
+pad of section 9; the 17 scan ports; and a placement on its routing grid.
+
+12 Hand-off views
+=================
+
+``make views`` writes the hand-off views from the final database into
+``build/auction_scheduler/views/``. They are as follows.
 
 .. table:: Hand-off views
 
-   ============ ==================================================
+   ============ ====================================================================
    View         Contents
-   ============ ==================================================
-   GDS          layout of the routed block
-   LEF          abstract with outline, pins and blockages
-   Liberty      timing abstract, one file per corner (SS and FF)
-   netlist      Verilog of the routed block
-   SPEF         extracted parasitics, one file per corner
-   SDC          constraints of the ``func`` and ``shift`` modes
-   ============ ==================================================
+   ============ ====================================================================
+   GDS          layout of the routed block (SRAMs as empty cells)
+   LEF          abstract: pins on their edges and layers, obstructions on M1 to M7,
+                M8 straps, supply pins on M9
+   Liberty      timing model for SS, TT and FF, each written with only its corner
+                loaded and from the ``func`` constraints without a driving cell
+   netlist      Verilog of the routed block, with and without supply pins
+   SPEF         extracted parasitics for SS, TT and FF, names as in the netlist
+   SDC          ``func`` and ``shift`` constraints on the ports
+   ============ ====================================================================
 
-The memory-removal script and the SRAM power figures are handed over with
-the views.
+The Liberty arcs are nominal: they carry no derate and no clock
+uncertainty, so the top applies its own. Setup and hold in the models agree
+with the block's own timing to 0.1 ps and clock-to-output to 3 ps at the
+same conditions (run route-1). The models give the late path only, so
+for hold at the top they are 6 to 8 ps optimistic at FF against the early
+path. The maximum delay on ``rst_n`` is not in the model, and the top must
+constrain it. The kit's extraction rules have one corner, so the three
+SPEF files hold the same values.

@@ -55,7 +55,7 @@ registered at the port. A port name's prefix names its interface.
    pub_res_data        out   64     clk     result message (section 3.4)
    tbase_time          in    32     clk     timebase, in ticks
    hclk                in    1              fabric clock, 400 MHz
-   ahb_hresetn         in    1      hclk    fabric reset, active low, released synchronously
+   ahb_hresetn         in    1      hclk    fabric reset, active low, asserted at any time, released synchronously
    ahb_hsel            in    1      hclk    AHB-Lite select
    ahb_haddr           in    10     hclk    byte address
    ahb_htrans          in    2      hclk    transfer type
@@ -362,8 +362,14 @@ The outcomes where requests meet are as follows.
                                             with code 2 if no way is left
    a start that must be issued again        it keeps its place: younger starts wait until it is admitted or
                                             refused (section 6.5)
-   early end and expiry of one auction      whichever operation comes first closes it; the other finds it
-                                            closed and closes nothing for it
+   early end and expiry of one auction      whichever operation comes first by section 6.1 closes it; the
+                                            other finds it closed and closes nothing for it. An expiry takes
+                                            its place when it issues, not when the walker finds it due, so an
+                                            event that transfers while the expiry waits closes the auction,
+                                            and the expiry is cancelled (section 6.6)
+   book event and expiry that both need     the event when the entries were free in the phase-2 cycle before
+   the last four free close queue entries   its phase-0 cycle; the expiry when they come back at the end of
+                                            that phase-2 cycle (section 5.3)
    fence and close in one cycle             a fence is compared with the tag of the close already in flight;
                                             a close that transfers on the same edge is not yet in flight
    host write and counter update in one     the write clears the counter and the update then counts, so the
@@ -536,16 +542,49 @@ reset through its own synchronizer and end a pending transfer.
 9.2 Fabric reset
 ----------------
 
-``ahb_hresetn`` is released synchronously to ``hclk``, as AHB-Lite defines,
-and is timed as an ordinary input. While it is low the AHB side is idle,
-``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY. It resets only the AHB side.
-The core and its registers keep running. A request that had already crossed
-to the core completes there, so a write may take effect, and its response is
-dropped. A transfer whose address phase is in the first ``hclk`` cycle after
-``ahb_hresetn`` rises is taken. If the crossing is still settling from an
-aborted transfer, that transfer waits with ``ahb_hreadyout`` low.
+``ahb_hresetn`` resets only the AHB side. The core and its registers keep
+running. It can be asserted at any time, asynchronously to ``hclk``, and is
+released synchronously to ``hclk``, as AHB-Lite defines.
 
-``ahb_hresetn`` must stay low for at least 1 ``hclk`` cycle.
+The assertion reaches the AHB side through a two-flip-flop synchronizer,
+because a fall close to an ``hclk`` edge could otherwise start a crossing
+whose address and data are stale. The AHB side acts on the reset at the third
+rising edge of ``hclk`` after ``ahb_hresetn`` falls, or at the fourth when the
+first synchronizer stage resolves late. Until then it goes on with the
+transfer in progress, so a read or a write whose data phase meets the fall
+can still cross to the core. Such a write takes the value on ``ahb_hwdata`` at
+the edge at which it crosses, so the manager must keep the write data on
+``ahb_hwdata`` until the fourth rising edge after the fall. ``ahb_htrans`` must
+be IDLE from the fall on, as AHB-Lite requires of a manager in reset. A
+request that has crossed completes in the core, so a write may take effect,
+and its response is dropped. The core performs either the requested access or
+none, never a repeat of the previous one.
+
+From the fall on, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY. Once the
+AHB side has acted, ``ahb_hrdata`` is 0 until the next read completes.
+
+The release is timed as an ordinary input and acts at once, so a transfer
+whose address phase is in the first ``hclk`` cycle after ``ahb_hresetn`` rises
+is taken. If the crossing is still settling from an aborted transfer, that
+transfer waits with ``ahb_hreadyout`` low.
+
+The minimum lengths below follow from the synchronizer. ``ahb_hresetn`` must
+still be low at the fourth rising edge after its fall, which a low time of
+four ``hclk`` cycles always meets because the release comes just after an
+edge. After a release, the synchronized copy must have risen before the next
+fall, because only then does it keep the AHB side running while that fall
+passes the synchronizer.
+
+.. table:: Fabric reset lengths
+
+   ========================== ============== ===================================================
+   Length                     Minimum        Made up of
+   ========================== ============== ===================================================
+   low                        4 hclk cycles  two synchronizer stages, one edge for a first stage
+                                             that resolves late, and the edge at which the AHB
+                                             side acts
+   high, before the next fall 2 hclk cycles  two synchronizer stages
+   ========================== ============== ===================================================
 
 9.3 Both resets
 ---------------

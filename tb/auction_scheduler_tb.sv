@@ -142,6 +142,11 @@ module auction_scheduler_tb;
   localparam int EVENT_RACE  = 1;
   localparam int EVENT_HOLD  = 2;
 
+  // minimum lengths of ahb_hresetn in rising edges of hclk: low, and high
+  // before it falls again (interface specification, section 9.2)
+  localparam int FABRIC_LOW_EDGES  = 4;
+  localparam int FABRIC_HIGH_EDGES = 2;
+
   typedef struct {
     bit [127:0] data;
     longint     offer_edge;
@@ -875,6 +880,7 @@ module auction_scheduler_tb;
   bit            address_active;
   ahb_request_t  address_request;
   longint        address_cycle;
+  realtime       address_time;
   bit            data_active;
   ahb_request_t  data_request;
   longint        data_address_cycle;
@@ -992,6 +998,7 @@ module auction_scheduler_tb;
       address_request = ahb_requests.pop_front();
       address_active = 1;
       address_cycle = cycle;
+      address_time = $realtime;
       ahb_hsel <= 1;
       ahb_htrans <= address_request.trans;
       ahb_haddr <= address_request.address;
@@ -1381,7 +1388,7 @@ module auction_scheduler_tb;
 
   task automatic first_reset();
     rst_n = 0;
-    fabric_low_left = 4;
+    fabric_low_left = FABRIC_LOW_EDGES;
     ahb_hresetn = 0;
     wait_cycles(24);
     @(negedge clk);
@@ -2596,7 +2603,10 @@ module auction_scheduler_tb;
     event_requests.push_back('{data: make_quote(x, 24'd0, 24'd1000), offer_edge: 0, race: EVENT_HOLD, id: id});
     wait_event(id, taken);
 
-    // every fence lets one more pressure event in, up to the auction's own close
+    // Every fence, the auction's own too, lets one more pressure event in. The
+    // first waits until the event's unused entries are back, or they would
+    // meet its room at the end of a phase-2 cycle and go to the expiry.
+    wait_cycles(10);
     for (int i = 50; i < pressure.size(); i++)
       void'(offer_event(make_quote(pressure[i], 24'd0, 24'd1000)));
     began = cycle;
@@ -2606,7 +2616,7 @@ module auction_scheduler_tb;
       bench_fail("cancel and reuse: the close of the auction never sent");
     if (!event_busy)
       bench_fail("cancel and reuse: pressure events ran out before the close of the auction");
-    release_one_fence(30);
+    release_one_fence(30, phase);
 
     // the row comes back and the series takes it again, with the queue still full
     began = cycle;
@@ -2627,6 +2637,122 @@ module auction_scheduler_tb;
     if (members_of(x) != 1 || member(x, 0).limit != 2000)
       bench_fail("cancel and reuse: the new auction in the freed row was closed");
     close_series(x);
+  endtask
+
+  // An expiry and a book event both wait for the last four free close queue
+  // entries (interface specification, sections 5.3 and 6.2). Auction A is
+  // due, the walker has passed its slot, and the event that crosses A is
+  // offered. One fence then brings the fourth entry back, sampled at the end
+  // of a cycle of the given phase. Room that comes back at the end of a
+  // phase-2 cycle goes to the expiry, which closes A as expired. Otherwise
+  // the event takes it and closes A, and the expiry, although found due
+  // earlier, is cancelled, since an expiry is decided only when it issues.
+  // In that case the queue is then kept full, one pressure event for every
+  // fence, until A's row has been freed and taken by a new start, so that an
+  // expiry left waiting would find the new auction in the row.
+  task automatic room_contest(int phase);
+    bit [27:0] a;
+    bit [27:0] pressure[$];
+    bit [31:0] expired;
+    bit [31:0] value;
+    bit [7:0]  tag;
+    bit        expiry_first;
+    longint    t0;
+    longint    taken;
+    longint    due;
+    longint    began;
+    int        id;
+    string     where;
+
+    expiry_first = phase == 1;
+    where = $sformatf("room contest, fence at the end of a phase-%0d cycle", phase);
+    quiet_links();
+    expire_everything("before the room contest");
+    wait_cycles(ROW_MARGIN + 40);
+    t0 = tbase_value;
+    a = pick_series();
+    open_auction(a, 0, 1000, 10, 20);
+    if (member(a, 0).bank != 0 || member(a, 0).row != 0)
+      bench_fail($sformatf("%s: first auction not in row 0.0", where));
+    open_pressure(110, pressure);
+    walker_to(t0 + 19);
+    drain("room contest setup");
+    leave_four_free(pressure, 50);
+
+    // one more event takes the four free entries and gives three back
+    send_event(make_quote(pressure[50], 24'd0, 24'd1000), taken);
+    wait_cycles(30);
+
+    // A falls due and the walker passes its slot, so its expiry waits for room
+    reg_read(REG_COUNTER0 + 4 * CNT_CLOSES_EXPIRED, expired);
+    model.series_map[a].race_hold = 1;
+    walker_to(t0 + 21);
+
+    // the event that crosses A waits as well
+    id = next_request_id++;
+    event_requests.push_back('{data: make_quote(a, 24'd0, 24'd1000), offer_edge: 0, race: EVENT_HOLD, id: id});
+    wait_cycles(30);
+    if (event_taken_edge.exists(id))
+      bench_fail($sformatf("%s: the event was taken with three entries free", where));
+
+    // one fence, and the close behind it frees the fourth entry
+    tag = held_fences.pop_front();
+    due = next_phase0(cycle + 3) + phase;
+    injected_fences.push_back('{due: due, tag: tag});
+    if (expiry_first) begin
+      wait_edge(due + 30);
+      if (event_taken_edge.exists(id))
+        bench_fail($sformatf("%s: the event took the entries, expected the waiting expiry", where));
+      model.series_map[a].race_hold = 0;
+      wait_cycles(2);
+      release_fences();
+      wait_event(id, taken);
+      drain(where);
+    end else begin
+      wait_event(id, taken);
+      if (taken < 0 || taken > due + 4)
+        bench_fail($sformatf("%s: the event taken %0d cycles after the fence, expected at most 4", where,
+                             taken - due));
+
+      // Every fence, A's own too, is sampled in that phase and lets one more
+      // pressure event in, so that no room goes to an expiry left waiting.
+      // The entries that the event returns come back at the end of a phase-2
+      // cycle, so the first fence waits until they are back.
+      wait_cycles(10);
+      for (int i = 51; i < pressure.size(); i++)
+        void'(offer_event(make_quote(pressure[i], 24'd0, 24'd1000)));
+      began = cycle;
+      while (!(model.in_flight_valid && model.in_flight.auction.series == a) && cycle < began + 20000)
+        release_one_fence(30, phase);
+      if (!(model.in_flight_valid && model.in_flight.auction.series == a))
+        bench_fail($sformatf("%s: the close of A never sent", where));
+      if (!event_busy)
+        bench_fail($sformatf("%s: pressure events ran out before the close of A", where));
+      release_one_fence(30, phase);
+
+      // the row comes back and a new start takes it, with the queue still full
+      began = cycle;
+      while (model.row_state[0][0] != ROW_RELEASED && cycle < began + 2000)
+        @(negedge clk);
+      wait_cycles(ROW_MARGIN + 10);
+      open_auction(a, 1, 2000, 33, 200);
+      if (member(a, 0).bank != 0 || member(a, 0).row != 0)
+        bench_fail($sformatf("%s: new auction in row %0d.%0d, expected the freed row 0.0", where, member(a, 0).bank,
+                             member(a, 0).row));
+      if (event_ready_low_run < ROW_MARGIN)
+        bench_fail($sformatf("%s: the close queue had room before the row was taken again", where));
+      release_fences();
+      drain(where);
+      wait_cycles(200);
+      if (members_of(a) != 1 || member(a, 0).limit != 2000)
+        bench_fail($sformatf("%s: the new auction in the freed row was closed", where));
+    end
+
+    // A closed exactly once, as expired only when the expiry won the room
+    reg_read(REG_COUNTER0 + 4 * CNT_CLOSES_EXPIRED, value);
+    if (value - expired != 32'(expiry_first))
+      bench_fail($sformatf("%s: %0d closes sent as expired, expected %0d", where, value - expired, expiry_first));
+    close_series(a);
   endtask
 
   // Starts with a window of one tick while the timebase jumps right after
@@ -2807,6 +2933,8 @@ module auction_scheduler_tb;
     follow_withdrawn();
     for (int phase = 0; phase < 3; phase++)
       cancel_before_reuse(phase);
+    for (int phase = 0; phase < 3; phase++)
+      room_contest(phase);
     window_one_jumps();
 
     // a step of bits [31:16] alone back is flagged too
@@ -3605,6 +3733,134 @@ module auction_scheduler_tb;
   // Run: fabric_reset
   // ---------------------------------------------------------------------------
 
+  // Drops ahb_hresetn now, between two hclk edges. The manager goes idle at
+  // once, as AHB-Lite asks of a manager in reset, and keeps HWDATA. It
+  // releases the reset at the edge that makes FABRIC_LOW_EDGES edges low, and
+  // a read of ID queued here has its address phase in the cycle after that
+  // edge. Returns just after the release.
+  task automatic fabric_drop(output int ticket);
+    bit [31:0] held;
+
+    held = ahb_hrdata;
+    ahb_hresetn = 0;
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    fabric_low_left = FABRIC_LOW_EDGES;
+    ticket = ahb_issue(0, REG_ID, 0, 3'd2, 2'b10);
+    #(0.01);
+    for (int step = 1; step <= FABRIC_LOW_EDGES; step++) begin
+      if (!ahb_hreadyout || ahb_hresp)
+        bench_fail($sformatf("ahb_hresetn low: ahb_hreadyout %0d ahb_hresp %0d, expected 1 and OKAY", ahb_hreadyout,
+                             ahb_hresp));
+      @(posedge hclk);
+      #(0.01);
+
+      // the synchronizer holds the reset back for two edges
+      if (step < 3 && held != 0 && ahb_hrdata == 0)
+        bench_fail($sformatf("ahb_hrdata cleared at rising edge %0d after ahb_hresetn fell, expected edge 3 or later",
+                             step));
+    end
+    if (!ahb_hresetn)
+      bench_fail("bench: ahb_hresetn not released at its minimum length");
+
+    // the reset has acted on the AHB side: idle, and the read data cleared
+    if (ahb_hrdata != 0 || !ahb_hreadyout || ahb_hresp)
+      bench_fail($sformatf("reset of %0d edges did not act: ahb_hrdata 0x%08h ahb_hreadyout %0d ahb_hresp %0d",
+                           FABRIC_LOW_EDGES, ahb_hrdata, ahb_hreadyout, ahb_hresp));
+  endtask
+
+  // ahb_hresetn falls between two hclk edges in each cycle of a read or a
+  // write of CONTROL, early, midway and late in the cycle. The access before
+  // it is a RETIRE write, which is ignored and counted, so a stale access
+  // would count it twice. In the midway cases ahb_hresetn falls a second time
+  // as early as its high minimum allows, cutting the read behind the first
+  // release.
+  task automatic fabric_drop_sweep(bit write);
+    real period;
+    real part[3];
+
+    period = 2.0 * hclk_half_ns;
+    part = '{0.1, 0.5, 0.9};
+    for (int k = 0; k < 12; k++)
+      for (int p = 0; p < 3; p++) begin
+        ahb_response_t response;
+        ahb_response_t first;
+        ahb_response_t last;
+        bit [31:0]     retired;
+        bit [31:0]     value;
+        bit [15:0]     previous;
+        bit [15:0]     wanted;
+        bit [7:0]      tag;
+        int            ticket;
+        int            after_first;
+        int            after_last;
+        longint        issued;
+        realtime       launched;
+        string         where;
+
+        where = $sformatf("ahb_hresetn falling %0.1f cycles into a %s of CONTROL", real'(k) + part[p],
+                          write ? string'("write") : string'("read"));
+        previous = model.control;
+        wanted = 16'h1000 + 16'(64 * (3 * k + p)) + (write ? 16'h0800 : 16'h0);
+        reg_read(REG_COUNTER0 + 4 * CNT_RETIRES_IGNORED, retired);
+        model.check_register(REG_COUNTER0 + 4 * CNT_RETIRES_IGNORED, retired, 0);
+        reg_read(REG_ID, value);
+        tag = 8'($urandom);
+        issued = cycle;
+        ahb_transfer(1, REG_RETIRE, {24'h0, tag}, 3'd2, 2'b10, response);
+        if (response.error || response.aborted)
+          bench_fail("RETIRE write ended with ERROR");
+        if (!model.retire(tag, issued, cycle))
+          retired++;
+
+        // the access under test starts at the next edge
+        ticket = ahb_issue(write, REG_CONTROL, {16'h0, wanted}, 3'd2, 2'b10);
+        @(posedge hclk);
+        launched = $realtime;
+        #((real'(k) + part[p]) * period);
+        if (address_time != launched)
+          bench_fail($sformatf("bench: %s, the access did not start at the expected edge", where));
+        fabric_drop(after_first);
+        after_last = after_first;
+        if (p == 1) begin
+          #((real'(FABRIC_HIGH_EDGES) + 0.5) * period - 0.01);
+          fabric_drop(after_last);
+          ahb_wait(after_first, first);
+          if (!first.aborted && (first.error || first.rdata != ID_VALUE))
+            bench_fail($sformatf("%s: read cut by the second fall ended %s with 0x%08h", where,
+                                 first.error ? string'("ERROR") : string'("OKAY"), first.rdata));
+        end
+        ahb_wait(ticket, response);
+        ahb_wait(after_last, last);
+
+        // nothing or exactly the access asked for, and the bus serves again
+        if (last.error || last.aborted || last.rdata != ID_VALUE)
+          bench_fail($sformatf("%s: read of ID right after the release ended %s with 0x%08h", where,
+                               last.error ? string'("ERROR") : string'("OKAY"), last.rdata));
+        reg_read(REG_COUNTER0 + 4 * CNT_RETIRES_IGNORED, value);
+        if (value != retired)
+          bench_fail($sformatf("%s: RETIRES_IGNORED %0d, expected %0d, so the core made a stale access", where,
+                               value, retired));
+        reg_read(REG_CONTROL, value);
+        if (write) begin
+          if (!response.aborted && (response.error || value[15:0] != wanted))
+            bench_fail($sformatf("%s: write ended %s but CONTROL reads 0x%04h, expected 0x%04h", where,
+                                 response.error ? string'("ERROR") : string'("OKAY"), value[15:0], wanted));
+          if (value[15:0] != previous && value[15:0] != wanted)
+            bench_fail($sformatf("%s: CONTROL reads 0x%04h, expected 0x%04h or 0x%04h", where, value[15:0], previous,
+                                 wanted));
+          model.control = value[15:0];
+        end else begin
+          if (!response.aborted && (response.error || response.rdata != {16'h0, previous}))
+            bench_fail($sformatf("%s: read ended %s with 0x%08h, expected 0x%04h", where,
+                                 response.error ? string'("ERROR") : string'("OKAY"), response.rdata, previous));
+          if (value[15:0] != previous)
+            bench_fail($sformatf("%s: CONTROL reads 0x%04h after a read, expected 0x%04h", where, value[15:0],
+                                 previous));
+        end
+      end
+  endtask
+
   task automatic run_fabric_reset();
     ahb_response_t first;
     ahb_response_t next;
@@ -3631,14 +3887,14 @@ module auction_scheduler_tb;
     if (first.error || first.aborted || first.rdata != ID_VALUE)
       bench_fail("first transfer after a fabric reset of five cycles");
 
-    // a write of CONTROL cut by a one-cycle fabric reset in each cycle of its
-    // data phase; the read behind it has its address phase in the first cycle
-    // after the reset
+    // a write of CONTROL cut by the fabric reset at its minimum length in each
+    // cycle of its data phase; the read behind it has its address phase in
+    // the first cycle after the reset
     for (int k = 0; k < 12; k++) begin
       previous = model.control;
       value = 32'h200 + 32'(16 * k);
       fabric_reset_at_wait = k;
-      fabric_reset_request = 1;
+      fabric_reset_request = FABRIC_LOW_EDGES;
       tickets[0] = ahb_issue(1, REG_CONTROL, value, 3'd2, 2'b10);
       tickets[1] = ahb_issue(0, REG_ID, 0, 3'd2, 2'b10);
       ahb_wait(tickets[0], first);
@@ -3662,7 +3918,7 @@ module auction_scheduler_tb;
     // reads and counter clears cut by the fabric reset
     for (int k = 0; k < 6; k++) begin
       fabric_reset_at_wait = k;
-      fabric_reset_request = 1;
+      fabric_reset_request = FABRIC_LOW_EDGES;
       tickets[0] = ahb_issue(k % 2, REG_COUNTER0 + 4 * CNT_EVENTS_REFUSED, 0, 3'd2, 2'b10);
       tickets[1] = ahb_issue(0, REG_ID, 0, 3'd2, 2'b10);
       ahb_wait(tickets[0], first);
@@ -3679,6 +3935,10 @@ module auction_scheduler_tb;
       end
     end
     fabric_reset_request = 0;
+
+    // asserted between edges in each cycle of a write and of a read
+    fabric_drop_sweep(1);
+    fabric_drop_sweep(0);
     if (closes_taken - closes < 20 || results_taken - results < 40)
       bench_fail($sformatf("fabric resets: only %0d closes and %0d results meanwhile", closes_taken - closes,
                            results_taken - results));
@@ -3709,7 +3969,7 @@ module auction_scheduler_tb;
       #(real'(urange(0, 240)) / 100.0);
       rst_n = 0;
       fabric_reset_at_wait = -1;
-      fabric_reset_request = 1;
+      fabric_reset_request = FABRIC_LOW_EDGES;
       ticket = ahb_issue(0, REG_ID, 0, 3'd2, 2'b10);
       #(20.0);
       rst_n = 1;
@@ -4121,6 +4381,7 @@ module auction_scheduler_tb;
     ahb_pipelined = 0;
     ahb_checks = 0;
     address_active = 0;
+    address_time = 0.0;
     data_active = 0;
     data_waits = 0;
     previous_ready = 1;

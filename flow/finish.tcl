@@ -42,6 +42,17 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 100 "[dict size $register_names] port registers renamed"
 
+# A net that carries the name of an instance (each SRAM clock buffer drives
+# a net of its own name) cannot be written as Verilog, where wires and cells
+# share one name space. Such nets take a _net suffix.
+set clashes 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] eq "NULL"} continue
+  $net rename "[$net getName]_net"
+  incr clashes
+}
+utl::info FLW 101 "$clashes nets named after instances renamed"
+
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
 

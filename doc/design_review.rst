@@ -50,7 +50,7 @@ ones (R11 to R18). They are listed below with the run that covers each.
         one free way, back to back, both took that              order, so the second sees the first's
         way. The second overwrote the first, whose              entry and is refused with code 2.
         auction never closed.
-   R7   Evaluating over two cycles moved the index     serious  The six-cycle schedule stays fixed, and    placed timing of the       open
+   R7   Evaluating over two cycles moved the index     serious  The six-cycle schedule stays fixed, and    placed timing of the       passed
         write and the write-back into the side lane's           evaluation must fit one cycle, about 700   evaluation cycle,
         phases, and deferring them let the next event           ps at SS.                                  test=latency
         miss an update and close an auction twice.
@@ -65,7 +65,7 @@ ones (R11 to R18). They are listed below with the run that covers each.
         synchronizer, and the core readies fell only            synchronizer window is discarded by the
         at the third edge after rst_n, so transfers             reset.
         slipped through.
-   R11  A gated register group whose enable is low in  lesser   A gate is open while its domain is in      four-state simulation      open
+   R11  A gated register group whose enable is low in  lesser   A gate is open while its domain is in      four-state simulation      passed
         reset kept its old value.                               reset.                                     after reset, gate-level
                                                                                                            runs from random starts
    R12  A window plus walker lag of 256 slots or more, lesser   The walker compares the full 16-bit expiry test=timebase              passed
@@ -80,10 +80,10 @@ ones (R11 to R18). They are listed below with the run that covers each.
         time and state.                                         and the specification fixes every field.   specification (no test)
    R16  An outline of 186 by 124 um gave 56.9% with    lesser   About 188 by 125 um (55.9%), set from the  floorplan check            passed
         the plan's own figures.                                 first synthesis.
-   R17  The block took the whole 3% of static drop on  lesser   Feed points at the bump pitch on the M9    IR drop check in sign-off  open
+   R17  The block took the whole 3% of static drop on  lesser   Feed points at the bump pitch on the M9    IR drop check in sign-off  passed
         an assumed feed.                                        straps. The 3% is the block's share,
                                                                 stated in the integration notes.
-   R18  The index cycle with 145 um of wire and five   lesser   The budget uses 960 ps, which leaves 290   placed timing of the index open
+   R18  The index cycle with 145 um of wire and five   lesser   The budget uses 960 ps, which leaves 290   placed timing of the index passed
         hold buffers comes to about 960 ps, not 770             ps at SS.                                  cycle
         ps.
    ==== ============================================== ======== ========================================== ========================== ======
@@ -138,12 +138,14 @@ A row stands at passed when its covering runs pass at commit db96727: the
 twelve bench runs under ``signoff run --only design,bench``, the Murphi
 models under ``make model`` and, for R16, the floorplan check. R15 is closed
 by the field layouts of the specification, which no run tests. Of the rows
-whose cover is the routed layout, R7 and R18 stay open because the routed
-run route-1 misses setup at SS on 384 endpoints, led by the clear path into
-the index address pins, and R17 stays open because the IR check could not
-run to a result on that layout. R11 is covered by gate-level runs from
-random starts (sign-off's gatesim, passing on both netlists in route-1) and
-by the four-state run of the final netlist.
+whose cover is the routed layout, R7 and R18 pass in run route-2, where
+sign-off reads every path at SS with at least 5.8 ps of slack, so the
+evaluation cycle and the index cycle both fit their one cycle (neither
+cycle was reported apart). R17 passes in route-2 with 1.75% on VDD and
+2.99% on VSS at sign-off's feed points, and the project's own drop check at
+SS, run on route-1's layout, read 3.43% on VSS. R11 is covered by gate-level
+runs from random starts (sign-off's gatesim) and by the four-state run of
+the final netlist, both passing in route-2.
 
 S6 and the directed runs that now cover S4 were added later. They stand at
 passed because the twelve bench runs, line and branch coverage and the

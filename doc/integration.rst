@@ -15,8 +15,8 @@ the book engine. The chip carries eight copies, one for each matching
 engine, all of this one layout. The block has one level: it is hardened
 flat, holds no hardened partition, and so needs no flat timing across a
 hierarchy and no sharing of its IR limit between levels. The figures of
-this document come from run @RUN@ (commit @COMMIT@) unless a row names
-another source. @STATUS@
+this document come from run route-2 (commit f721894) unless a row names
+another source. The block is not signed off: the sign-off command passes every check but the clock-pin slew, and the project's clock-skew check fails (section 3).
 
 2 Outline and pins
 ==================
@@ -55,16 +55,23 @@ delays below let the top balance its own tree against the block's, and the
 port budgets count from the mean register arrival, so a top that delivers
 each clock at its port can use them as given.
 
-.. table:: Clock trees (@RUN@, extracted)
+.. table:: Clock trees (route-2, extracted)
 
    ====== ====== ============== ============== ============== ==========
    Clock  Corner Insertion min  Insertion mean Insertion max  Skew
    ====== ====== ============== ============== ============== ==========
-   @CLOCK_ROWS@
+   clk    SS     319.7 ps       380.1 ps       449.4 ps       129.7 ps
+   clk    FF     166.8 ps       195.8 ps       239.0 ps       72.2 ps
+   hclk   SS     134.5 ps       138.7 ps       141.0 ps       6.5 ps
+   hclk   FF     69.6 ps        70.6 ps        71.2 ps        1.6 ps
    ====== ====== ============== ============== ============== ==========
 
 The skew between the registers at the ports and the mean arrival, which
-the port budgets depend on, is @PORT_SKEW@.
+the port budgets depend on, is 55.9 ps at SS, 38.3 ps at TT and 29.1 ps at FF for ``clk`` (limit
+62.5 ps) and under 3 ps for ``hclk``. The ``clk`` skew at SS and the latest
+arrival miss the block's own limits of 75 ps and 400 ps, and 23 clock pins
+reach 85.6 ps of slew at TT against 60 ps. These are open items of the
+block.
 
 4 Port budgets
 ==============
@@ -140,12 +147,14 @@ listed below. The scan flip-flop has only an inverting output, so a chain
 inverts the data of some stages. The eight copies bring 64 chains to the
 chip.
 
-.. table:: Scan chains (@RUN@)
+.. table:: Scan chains (route-2)
 
    ======== ====== ============
    Chains   Clock  Length
    ======== ====== ============
-   @CHAIN_ROWS@
+   0 to 2   clk    1,156 each
+   3 to 6   clk    1,155 each
+   7        hclk   79
    ======== ====== ============
 
 9 Power
@@ -157,7 +166,7 @@ static drop is held within 3% per rail (18.9 mV at 0.63 V). It is computed
 with feed points on the M9 straps at an assumed bump pitch of 50 um for
 each rail, VDD and VSS bumps alternating every 25 um along a row, each bump
 on a 16 um pad that feeds the strap of its net under it. This feed is an
-assumption of the block that the chip must keep. With one point a bump in
+assumption of the block that the chip must keep. The VSS drop is close to its limit at the west-edge SRAMs, whose nearest VSS bump is 38 um away, so a chip that shifts the bumps must run the drop again. With one point a bump in
 place of a pad, the drop of run route-1 read 4.5% on VDD and 5.0% on VSS,
 so the pad's width counts. The 3% is the block's share, and the chip's own
 drop from the bumps adds to it.
@@ -178,12 +187,19 @@ below.
 The drop analysis places each SRAM's power at its own supply pins. The
 block's power and drop are as follows.
 
-.. table:: Power and drop (@RUN@)
+.. table:: Power and drop (route-2)
 
    ===================== ================================================
    Figure                Value
    ===================== ================================================
-   @POWER_ROWS@
+   power at TT           51.9 mW (sign-off, workload, its own SRAM figures
+                         added to the estimates)
+   power at SS and TT    25.7 and 26.5 mW (project check on run route-1,
+                         SRAM estimates in place of the Liberty figures)
+   drop VDD              12.3 mV, 1.75% (sign-off)
+   drop VSS              20.9 mV, 2.99% (sign-off), at the west-edge SRAMs
+   drop at SS            2.27% VDD, 3.43% VSS (project PSM check, run
+                         route-1)
    ===================== ================================================
 
 10 Memories

@@ -25,6 +25,9 @@ count of sign-off's drc and routing checks.
            aeb2bb6                                                   
    place-2 0e722b8    placement +14.4  0     +5.0   not run  not run 13,655       2026-12-22-place-2.rst
    route-1 6d9240e    GDS       -87.3  -5680 -21.2  0        0       14,215      2026-12-23-route-1.rst
+   eco-1   95c0346    ECO       -105.1 -1894 -4.9   --       0       --          2026-12-23-eco-1.rst
+   cts-1   95c0346    tree      +17.3  0     -7.4   not run  not run 14,504      2026-12-23-cts-1.rst
+   route-2 f721894    GDS       +5.8   0     +4.0   0        0       14,579      2026-12-23-route-2.rst
    ======= ========== ========= ====== ===== ====== ======== ======= =========== =========================
 
 2 Function runs

@@ -107,7 +107,7 @@ $(OUT)/place.odb: $(STAMPS)/place
 cts: $(OUT)/cts.odb
 
 $(STAMPS)/cts: FORCE $(OUT)/place.odb
-	@$(STAMP) $@ $(OUT)/place.odb flow/cts_tree.tcl flow/cts.tcl flow/auction_scheduler/clock.tcl flow/input_hold.tcl $(OR_COMMON)
+	@$(STAMP) $@ $(OUT)/place.odb flow/cts_tree.tcl flow/cts.tcl flow/auction_scheduler/clock.tcl flow/clock_balance.tcl flow/input_hold.tcl $(OR_COMMON)
 
 $(OUT)/cts.odb: $(STAMPS)/cts
 	@mkdir -p $(LOGS)

@@ -341,7 +341,9 @@ are given in the interface specification, section 9.
 7.3 Clock gating
 ----------------
 
-Clock gates use ``ICGx1_ASAP7_75t_L`` through ``clock_gate``. A gate's enable
+Clock gates use ``ICGx1_ASAP7_75t_L`` through ``clock_gate``, and the
+flow swaps each for ``ICGx2_ASAP7_75t_SL`` ahead of the clock tree (section
+10.9). A gate's enable
 is its group's write enable or the domain's reset, so every gated register
 takes its reset value. The test enable is ``scan_en``, so every flip-flop
 shifts. Each close queue and result queue entry has its own gate.
@@ -614,14 +616,36 @@ insertion delay, which the 10 ns shift cycle absorbs. The tree is timed in
 ----------------
 
 The trees are built with the SS corner alone, so that the tree builder can
-use its dummy loads to balance gated against free branches. Leaf clusters
-hold at most 16 sinks within 40 um, to keep the clock-pin slew under
-60 ps. The tree is LVT, with ``BUFx12`` at the root. Each SRAM clock pin
-gets a buffer of its own, driven from the same net as the nearest leaf
-buffer of the ungated register tree, so that the SRAMs are clocked with the
-registers and add no load to a leaf. Timing repair then runs with both
-corners loaded. The figures of the tree are given in the README for the
-run that made them.
+use its dummy loads. Leaf clusters hold at most 16 sinks within 40 um. The
+tree is SLVT, with ``BUFx12`` at the root, and the clock gates are swapped
+to ``ICGx2`` in SLVT. On the placed block the SLVT tree took the latest clk
+arrival from 445 to 391 ps and the larger gates to 373 ps, at placement
+estimates, which leaves room under the 400 ps insertion limit for the pads
+below. Each SRAM clock pin gets a buffer of its own, driven from the same
+net as the nearest leaf buffer of the ungated register tree, so that the
+SRAMs are clocked with the registers and add no load to a leaf.
+
+The builder balances gated against free branches on its own estimate, and
+on run route-2 the gated groups arrived up to 130 ps apart, the latest
+behind the builder's own delay buffers. The flow therefore balances ``clk``
+itself once the tree is built (``flow/clock_balance.tcl``), as follows.
+
+- The builder's delay buffers are taken out.
+- A leaf net whose sinks still span more than 50 um (half perimeter) is
+  split. Its buffer is cloned once for each 50 um, and each copy drives the
+  nearest sinks from their centre. This bounds the clock-pin slew, which
+  reached 85.6 ps on such a leaf on run route-2.
+- The latest arrival at SS, before any pad, is the target. From the root
+  down, each tree node whose whole branch arrives early is given
+  ``BUFx2`` pads (SLVT, about 21 ps each at SS) ahead of its input, in whole
+  pads, less the pads already set above it. Four rounds of padding,
+  legalization and timing follow, and the pads' delay is read back after
+  each round.
+
+Timing repair then runs with both corners loaded. A second balance on
+global-routing estimates was tried (run cts-2) and did not converge, so the
+pads are set on placement estimates only. The figures of the tree are given in
+the README for the run that made them.
 
 11 Sign-off plan
 ================

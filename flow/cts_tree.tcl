@@ -20,7 +20,16 @@ file mkdir $reports
 
 source flow/auction_scheduler/clock.tcl
 
+# ---------------------------------------------------------------------------
+# Balance of clk
+# ---------------------------------------------------------------------------
 estimate_parasitics -placement
+source flow/clock_balance.tcl
+clock_balance::remove_delay_buffers
+clock_balance::run clk {
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_clock_skew -digits 1 > $reports/cts_tree_skew.rpt
 report_clock_min_period
 write_db $out_dir/cts_tree.odb

@@ -67,6 +67,7 @@ check_placement -verbose
 report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/grt_setup_ss.rpt
 report_checks -path_delay min -corner ff -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/grt_hold_ff.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.rpt
+report_clock_skew -digits 1 > $reports/grt_skew.rpt
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1

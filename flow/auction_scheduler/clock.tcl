@@ -6,7 +6,7 @@
 # ---------------------------------------------------------------------------
 # The platform's clock wire model is 51 ohm/um; the tree runs on M5 (19).
 set_wire_rc -clock -layer M5
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins
@@ -23,20 +23,32 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # ---------------------------------------------------------------------------
+# Clock gates
+# ---------------------------------------------------------------------------
+# The gated branches set the latest arrival. ICGx2 in SLVT took 17 ps off
+# it at placement, and the SLVT tree another 54 ps.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICGx*_ASAP7_75t_L [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Trees
 # ---------------------------------------------------------------------------
-# The tree is LVT. Leaf clusters are kept to 16 sinks within 40 um, so that
-# the clock pins stay under 60 ps of slew at TT once routed; the default
-# clusters reached 66 ps.
+# The tree is SLVT, for an insertion delay that leaves room for the pads
+# that balance it (clock_balance.tcl). Leaf clusters are kept to 16 sinks
+# within 40 um; leaf nets that still spread further are split afterwards.
 set clock_leaf_sinks    16
 set clock_leaf_diameter 40
-set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
-set_dont_use $slvt_cells
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+set lvt_cells [get_lib_cells *_ASAP7_75t_L]
+set_dont_use $lvt_cells
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_leaf_sinks \
   -sink_clustering_max_diameter $clock_leaf_diameter -balance_levels -apply_ndr none
 repair_clock_nets
-unset_dont_use $slvt_cells
+unset_dont_use $lvt_cells
 
 # Each SRAM gets a buffer of its own, a sibling of the nearest leaf buffer
 # of the ungated register tree (clk_regs), so that it is clocked with the

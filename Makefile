@@ -271,7 +271,8 @@ check-floorplan-fails: $(OUT)/floorplan.odb
 SIGNOFF_FLAGS ?=
 PROJECT_CHECKS := check-cells check-withdrawn check-floorplan check-floorplan-fails check-chains-fails \
                   check-vt check-vt-fails check-skew-final check-skew-fails \
-                  check-scan check-scan-fails check-four-state check-four-state-fails
+                  check-scan check-scan-fails check-four-state check-four-state-fails \
+                  views read-views
 
 signoff: $(OUT)/final.gds
 	@mkdir -p $(OUT)/signoff_logs

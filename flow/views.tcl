@@ -1,8 +1,8 @@
 # ---------------------------------------------------------------------------
 # views.tcl: hand-off views of the routed block
 # ---------------------------------------------------------------------------
-# Every view but the abstract is read from the extraction's database, so
-# that its names are exactly those of the extraction's SPEF.
+# Every view is read from the final database, as the extraction's netlist
+# and SPEF are, so that all of them carry the same names.
 source flow/auction_scheduler/setup.tcl
 source flow/util.tcl
 
@@ -115,18 +115,14 @@ if {$view eq "abstract"} {
 }
 
 # ---------------------------------------------------------------------------
-# Extraction's database
+# Final database
 # ---------------------------------------------------------------------------
-# The scratch database of make extract carries the names of its netlist and
-# SPEF. OpenROAD reads a port joined to a renamed net by assign under the
-# port's name, so the netlist itself would leave those nets unannotated.
-read_db $::env(EXTRACT_DB)
+read_db $out_dir/final.odb
 
 # ---------------------------------------------------------------------------
 # Netlist with supply pins
 # ---------------------------------------------------------------------------
-# Same cells as the extraction's netlist. The writer leaves out the assigns
-# that join input ports to their renamed nets, so those are copied from it.
+# Same cells as the extraction's netlist, which has no assigns.
 if {$view eq "netlist"} {
   set in [open $::env(NETLIST)]
   set plain [read $in]
@@ -135,7 +131,6 @@ if {$view eq "netlist"} {
   foreach {line cell} [regexp -all -inline -line {^\s*([A-Za-z]\w*)\s+\S+\s*\(} $plain] {
     dict set cells $cell 1
   }
-  set joins [lsort [regexp -all -inline -line {^\s*assign\s.*;\s*$} $plain]]
 
   set block [ord::get_db_block]
   set open 0
@@ -163,21 +158,10 @@ if {$view eq "netlist"} {
   set in [open $view_file]
   set text [read $in]
   close $in
-  set missing {}
-  foreach join $joins {
-    if {[string first $join $text] < 0} {
-      lappend missing $join
-    }
+  if {[regexp -line {^\s*assign\s.*$} $text line]} {
+    utl::error FLW 145 "the netlist joins nets by assign: $line"
   }
-  set end [string last "endmodule" $text]
-  set text "[string range $text 0 [expr {$end - 1}]][join $missing \n][expr {[llength $missing] ? "\n" : ""}][string range $text $end end]"
-  if {[lsort [regexp -all -inline -line {^\s*assign\s.*;\s*$} $text]] ne $joins} {
-    utl::error FLW 145 "the assigns of the two netlists differ"
-  }
-  set out [open $view_file w]
-  puts -nonewline $out $text
-  close $out
-  utl::info FLW 146 "[llength $missing] assigns copied from [file tail $::env(NETLIST)], [llength $joins] in all"
+  utl::info FLW 146 "[llength $absent] masters left out, as in [file tail $::env(NETLIST)]"
   exit
 }
 
@@ -241,13 +225,19 @@ set block [ord::get_db_block]
 set section ""
 set loaded {}
 set partial {}
+set listed {none 0 partial 0}
+set stated {}
 foreach line [split $report \n] {
-  if {[regexp {^Found \d+ (partially )?unannotated} $line -> partly]} {
+  if {[string trim $line] eq ""} continue
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> number partly]} {
     set section [expr {$partly ne "" ? "partial" : "none"}]
+    dict set stated $section $number
     continue
   }
-  set name [string trim $line]
-  if {$name eq "" || $section eq ""} continue
+  if {$section eq "" || ![regexp {^ (\S+)$} $line -> name]} {
+    utl::error FLW 153 "unread line in the annotation report: $line"
+  }
+  dict incr listed $section
   if {$section eq "partial"} {
     lappend partial $name
     continue
@@ -263,6 +253,11 @@ foreach line [split $report \n] {
   set net [$driver getNet]
   if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend loaded $name
+  }
+}
+foreach section {none partial} {
+  if {![dict exists $stated $section] || [dict get $stated $section] != [dict get $listed $section]} {
+    utl::error FLW 154 "the annotation report's $section count and list differ"
   }
 }
 if {[llength $loaded] || [llength $partial]} {

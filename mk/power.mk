@@ -19,10 +19,10 @@ POWER_LOGS     := $(OUT)/logs
 POWER_BAD      := $(OUT)/bad
 
 POWER_SETUP    := flow/$(DESIGN)/setup.tcl
-EXTRACT_FILES  := $(addprefix $(OUT)/extract/,SS.spef TT.spef FF.spef $(DESIGN).v $(DESIGN).odb)
+EXTRACT_FILES  := $(addprefix $(OUT)/extract/,SS.spef TT.spef FF.spef $(DESIGN).v)
 POWER_ACTIVITY := $(OUT)/power/activity/workload.saif
 POWER_FIGURES  := $(OUT)/power/power.txt
-POWER_INPUTS   := $(EXTRACT_FILES) $(POWER_ACTIVITY) scripts/power.tcl signoff/$(DESIGN).limits.toml \
+POWER_INPUTS   := $(OUT)/final.odb $(EXTRACT_FILES) $(POWER_ACTIVITY) scripts/power.tcl signoff/$(DESIGN).limits.toml \
                   constraints/func.sdc constraints/common.sdc $(POWER_SETUP)
 IR_INPUTS      := $(POWER_INPUTS) $(POWER_FIGURES) scripts/ir_drop.tcl signoff/$(DESIGN).toml
 
@@ -55,7 +55,7 @@ define expect-failure
 endef
 
 # ---------------------------------------------------------------------------
-# Extraction: scratch database, netlist and one SPEF per corner
+# Extraction: netlist and one SPEF per corner
 # ---------------------------------------------------------------------------
 extract: $(EXTRACT_FILES)
 
@@ -104,7 +104,7 @@ check-ir: $(IR_INPUTS)
 # ---------------------------------------------------------------------------
 # SS parasitics without the net of output ahb_hrdata[0]
 check-annotation-fails: $(EXTRACT_FILES) scripts/check_annotation.tcl tests/cases/power_spef_bad.sh
-	@tests/cases/power_spef_bad.sh $(OUT)/extract/SS.spef ahb_hrdata_0_port $(POWER_BAD)/power_SS.spef
+	@tests/cases/power_spef_bad.sh $(OUT)/extract/SS.spef 'ahb_hrdata[0]' $(POWER_BAD)/power_SS.spef
 	$(call expect-failure,$(POWER_BAD)/check_annotation.log,SPEF_SS=$(POWER_BAD)/power_SS.spef $(POWER_STA) scripts/check_annotation.tcl,annotation,^FAIL  SS .* 1 drivers with loads and no parasitics)
 
 # Workload activity stretched to twice its duration, as from a run at half

@@ -16,10 +16,10 @@ VIEWS_OPENROAD := openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 VIEWS_TIME     := /usr/bin/time -f "view %C: %e s, %M kB"
 VIEWS_COMMON   := flow/views.tcl flow/$(DESIGN)/setup.tcl flow/util.tcl
 
-# Scratch database, netlist and per-corner SPEF of make extract, all written
-# with the same names. Every view that carries names is written from that
-# database or copied from the extraction.
-VIEWS_EXTRACT_DB      ?= $(OUT)/extract/$(DESIGN).odb
+# Netlist and per-corner SPEF of make extract, written from the final
+# database with its own names. Every other view that carries names is
+# written from that database too.
+VIEWS_DB              := $(OUT)/final.odb
 VIEWS_EXTRACT_NETLIST ?= $(OUT)/extract/$(DESIGN).v
 VIEWS_EXTRACT_SPEF    ?= $(OUT)/extract/%.spef
 VIEW_CORNERS          := SS TT FF
@@ -58,9 +58,9 @@ $(VIEWS)/$(DESIGN).v: $(VIEWS_EXTRACT_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN)_pg.v: $(VIEWS_EXTRACT_DB) $(VIEWS_EXTRACT_NETLIST) $(VIEWS_COMMON)
+$(VIEWS)/$(DESIGN)_pg.v: $(VIEWS_DB) $(VIEWS_EXTRACT_NETLIST) $(VIEWS_COMMON)
 	@mkdir -p $(@D) $(VIEWS_LOGS)
-	VIEW=netlist VIEW_FILE=$@ EXTRACT_DB=$(VIEWS_EXTRACT_DB) NETLIST=$(VIEWS_EXTRACT_NETLIST) \
+	VIEW=netlist VIEW_FILE=$@ NETLIST=$(VIEWS_EXTRACT_NETLIST) \
 	  $(VIEWS_TIME) $(VIEWS_OPENROAD) flow/views.tcl > $(VIEWS_LOGS)/views_netlist.log 2>&1 \
 	  || { rm -f $@; grep -E "ERROR|Error" $(VIEWS_LOGS)/views_netlist.log; exit 1; }
 	@grep -hE "FLW-0146|^view " $(VIEWS_LOGS)/views_netlist.log
@@ -72,9 +72,9 @@ $(VIEWS)/$(DESIGN)_%.spef: $(VIEWS_EXTRACT_SPEF)
 # ---------------------------------------------------------------------------
 # Constraints
 # ---------------------------------------------------------------------------
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc constraints/common.sdc $(VIEWS_EXTRACT_DB) $(VIEWS_COMMON)
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc constraints/common.sdc $(VIEWS_DB) $(VIEWS_COMMON)
 	@mkdir -p $(@D) $(VIEWS_LOGS)
-	VIEW=sdc VIEW_FILE=$@ CORNER=SS SDC=$< EXTRACT_DB=$(VIEWS_EXTRACT_DB) \
+	VIEW=sdc VIEW_FILE=$@ CORNER=SS SDC=$< \
 	  $(VIEWS_TIME) $(VIEWS_OPENROAD) flow/views.tcl > $(VIEWS_LOGS)/views_sdc_$*.log 2>&1 \
 	  || { rm -f $@; grep -E "ERROR|Error" $(VIEWS_LOGS)/views_sdc_$*.log; exit 1; }
 	@grep -h "^view " $(VIEWS_LOGS)/views_sdc_$*.log
@@ -94,9 +94,9 @@ $(VIEWS_MODEL_SDC): constraints/func.sdc constraints/common.sdc
 # ---------------------------------------------------------------------------
 # Timing models, one session a corner
 # ---------------------------------------------------------------------------
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS_EXTRACT_DB) $(VIEWS_EXTRACT_SPEF) $(VIEWS_MODEL_SDC) $(VIEWS_COMMON)
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS_DB) $(VIEWS_EXTRACT_SPEF) $(VIEWS_MODEL_SDC) $(VIEWS_COMMON)
 	@mkdir -p $(@D) $(VIEWS_LOGS)
-	VIEW=timing VIEW_FILE=$@ CORNER=$* SDC=$(VIEWS_MODEL_SDC) EXTRACT_DB=$(VIEWS_EXTRACT_DB) SPEF=$(subst %,$*,$(VIEWS_EXTRACT_SPEF)) \
+	VIEW=timing VIEW_FILE=$@ CORNER=$* SDC=$(VIEWS_MODEL_SDC) SPEF=$(subst %,$*,$(VIEWS_EXTRACT_SPEF)) \
 	  $(VIEWS_TIME) $(VIEWS_OPENROAD) flow/views.tcl > $(VIEWS_LOGS)/views_timing_$*.log 2>&1 \
 	  || { rm -f $@; grep -E "ERROR|Error" $(VIEWS_LOGS)/views_timing_$*.log; exit 1; }
 	@grep -hE "unannotated|^view " $(VIEWS_LOGS)/views_timing_$*.log

@@ -112,7 +112,11 @@ foreach {corner libs} $corners {
     } elseif {[llength [get_ports -quiet $driver]]} {
       set net ""
     } elseif {[llength [get_pins -quiet $driver]]} {
+      # An open output gives the NULL object, not an empty list.
       set net [get_nets -quiet -of_objects [get_pins $driver]]
+      if {$net eq "NULL"} {
+        set net ""
+      }
     } else {
       fail "$name: driver $driver is not in the netlist"
     }

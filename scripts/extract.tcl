@@ -1,12 +1,11 @@
 # ---------------------------------------------------------------------------
 # extract.tcl: corner parasitics and netlist of the final database
 # ---------------------------------------------------------------------------
-# Run in openroad from the project's root. Reads DB (default
-# $OUT/final.odb) and writes into $OUT/extract: a scratch database, its
-# netlist and one SPEF per corner, all with the same net names.
+# Run in openroad from the project's root. Reads $OUT/final.odb and writes
+# its netlist and one SPEF per corner into $OUT/extract.
 
 source flow/auction_scheduler/setup.tcl
-set database    [expr {[info exists ::env(DB)] ? $::env(DB) : "$out_dir/final.odb"}]
+set database    $out_dir/final.odb
 set extract_dir $out_dir/extract
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
@@ -16,30 +15,38 @@ set block [ord::get_db_block]
 # ---------------------------------------------------------------------------
 # Port net names
 # ---------------------------------------------------------------------------
-# The SPEF names a node of net ahb_hrdata[0] as ahb_hrdata[0]:10, which the
-# timer reads as a pin of the port (STA-1652) and leaves the net without
-# parasitics. In the scratch copy such nets take a plain name, and the
-# ports keep theirs.
+# Netlist and SPEF are written from the final database unchanged, so that
+# both carry its names. This holds while each port net has its port's name
+# and no instance is named like a port bit, as the finish stage leaves
+# them. A port net under another name is joined to its port by an assign,
+# which a reader merges under the port's name, so its SPEF net is never
+# found. A register named like a port bit makes the timer read the SPEF
+# nodes of that port's net as its pins (STA-1652). Either stops the run.
 set renamed {}
+set clashes {}
 foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
   set net [$bterm getNet]
-  if {$net eq "NULL" || ![string match {*\[*\]} [$net getName]]} continue
-  set name [regsub -all {\[([0-9]+)\]} [$net getName] {_\1}]_port
-  if {[$block findNet $name] ne "NULL"} {
-    utl::error FLW 120 "net $name exists already"
+  if {$net ne "NULL" && [$net getName] ne $port} {
+    lappend renamed "$port ([$net getName])"
   }
-  $net rename $name
-  lappend renamed [$bterm getName] $name [$bterm getIoType]
+  if {[$block findInst $port] ne "NULL" || [$block findInst [string map {[ \\[ ] \\]} $port]] ne "NULL"} {
+    lappend clashes $port
+  }
 }
-utl::info FLW 121 "[expr {[llength $renamed] / 3}] port nets renamed"
+if {[llength $renamed]} {
+  utl::error FLW 120 "[llength $renamed] port nets differ from their ports' names, for example [lrange $renamed 0 4]"
+}
+if {[llength $clashes]} {
+  utl::error FLW 123 "[llength $clashes] instances are named like a port, for example [lrange $clashes 0 4]"
+}
+utl::info FLW 121 "[llength [$block getBTerms]] ports, each on a net of its own name"
 
 # ---------------------------------------------------------------------------
-# Scratch database and netlist
+# Netlist
 # ---------------------------------------------------------------------------
-file mkdir $extract_dir
-write_db $extract_dir/$design.odb
-
 # Fill, decap and taps of either flavour have no logic view.
+file mkdir $extract_dir
 set physical $tap_cell
 foreach cell $fill_cells {
   lappend physical $cell [regsub {_L$} $cell _SL]
@@ -47,37 +54,13 @@ foreach cell $fill_cells {
 set netlist $extract_dir/$design.v
 write_verilog -remove_cells $physical $netlist
 
-# The writer joins an output port to its renamed net by an assign, but
-# leaves an input port apart from its net. Those assigns are added here.
 set file [open $netlist]
 set text [read $file]
 close $file
-set joins {}
-foreach {port name direction} $renamed {
-  switch $direction {
-    INPUT {
-      lappend joins " assign $name = $port;"
-    }
-    OUTPUT {
-      if {[string first " assign $port = $name;" $text] < 0} {
-        utl::error FLW 123 "the netlist does not join output $port to net $name"
-      }
-    }
-    default {
-      utl::error FLW 124 "port $port is $direction"
-    }
-  }
+if {[regexp -line {^\s*assign\s.*$} $text line]} {
+  utl::error FLW 124 "$netlist joins nets by assign: $line"
 }
-set end [string last "endmodule" $text]
-if {$end < 0} {
-  utl::error FLW 125 "$netlist has no endmodule"
-}
-set file [open $netlist w]
-puts -nonewline $file [string range $text 0 [expr {$end - 1}]]
-puts $file [join $joins \n]
-puts -nonewline $file [string range $text $end end]
-close $file
-utl::info FLW 122 "[llength $joins] input ports joined to their nets in $netlist"
+utl::info FLW 122 "$netlist written without assigns"
 
 # ---------------------------------------------------------------------------
 # Extraction

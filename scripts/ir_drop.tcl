@@ -11,7 +11,7 @@ source flow/auction_scheduler/setup.tcl
 set extract_dir  $out_dir/extract
 set power_dir    $out_dir/power
 set ir_dir       [expr {[info exists ::env(IR_DIR)] ? $::env(IR_DIR) : "$out_dir/ir"}]
-set database     $extract_dir/$design.odb
+set database     $out_dir/final.odb
 set activity     [expr {[info exists ::env(ACTIVITY)] ? $::env(ACTIVITY) : "$power_dir/activity/workload.saif"}]
 set sources_file [expr {[info exists ::env(SOURCES)] ? $::env(SOURCES) : "signoff/$design.toml"}]
 set limits_file  signoff/$design.limits.toml

@@ -2,14 +2,14 @@
 # power.tcl: workload power by group at SS and TT
 # ---------------------------------------------------------------------------
 # Run in openroad from the project's root, after scripts/extract.tcl and
-# scripts/workload_activity.sh. Reads the scratch database, its SS and TT
+# scripts/workload_activity.sh. Reads the final database, its SS and TT
 # SPEFs and the workload's SAIF (ACTIVITY overrides it). A passing run
 # writes its figures to $OUT/power/power.txt for the drop analysis.
 
 source flow/auction_scheduler/setup.tcl
 set extract_dir $out_dir/extract
 set power_dir   $out_dir/power
-set database    $extract_dir/$design.odb
+set database    $out_dir/final.odb
 set activity    [expr {[info exists ::env(ACTIVITY)] ? $::env(ACTIVITY) : "$power_dir/activity/workload.saif"}]
 set scope       activity_top/bench/dut
 set limits_file signoff/$design.limits.toml

@@ -189,7 +189,7 @@ def liberty_arcs(pin):
 # ---------------------------------------------------------------------------
 # OpenROAD sessions
 # ---------------------------------------------------------------------------
-def openroad(script, environment, threads, log, tool="openroad"):
+def openroad(script, environment, threads, log, expected, tool="openroad"):
     command = ["openroad", "-no_init", "-no_splash", "-threads", str(threads), "-exit", script]
     if tool == "sta":
         command = ["sta", "-no_init", "-no_splash", "-exit", script]
@@ -198,6 +198,8 @@ def openroad(script, environment, threads, log, tool="openroad"):
     results = [line.split()[1:] for line in open(log) if line.startswith("result ")]
     if run.returncode != 0:
         fail(f"{script} stopped (exit {run.returncode}), see {log}")
+    if len(results) != expected:
+        fail(f"{script} gave {len(results)} results where {expected} were expected, see {log}")
     return results
 
 
@@ -230,26 +232,35 @@ def main():
           f"{len(plain ^ powered)} names differ, {supplied.count('.VDD(VDD)')} VDD and "
           f"{supplied.count('.VSS(VSS)')} VSS connections")
     status |= bool(plain ^ powered)
+    if not plain:
+        fail(f"no instances read from {views}/{args.design}.v")
 
     # Pin access of the abstract in an empty top
     results = openroad("scripts/read_views.tcl", {"STEP": "access", "VIEWS": views},
-                       args.threads, f"{work}/access.log")
+                       args.threads, f"{work}/access.log", 1)
     for result in results:
         print("pin access:", " ".join(result[1:]))
         status |= result[6] != "0"
 
-    # Every view in one session
+    # Every view in one session, which must find the LEF's pins, the
+    # netlist's instances, one cell a Liberty and clocks in each SDC
     results = openroad("scripts/read_views.tcl",
                        {"STEP": "read", "VIEWS": views, "CORNERS": " ".join(corners)},
-                       args.threads, f"{work}/read.log")
-    for result in results:
-        print("read:", " ".join(result))
+                       args.threads, f"{work}/read.log", 4 + len(corners))
+    lef_pins = len(read_lef(f"{views}/{args.design}.lef")[2])
+    for view, kind, count in results:
+        wanted = {"lef": lef_pins, "netlist": len(plain)}.get(view, 1 if view.startswith("liberty_") else None)
+        mark = ""
+        if (wanted is not None and int(count) != wanted) or int(count) == 0:
+            mark = "   <- differs"
+            status = 1
+        print(f"read: {view} {kind} {count}{mark}")
 
     # Netlist and SPEF in both readers
     for tool in ("sta", "openroad"):
         results = openroad("scripts/read_views.tcl",
                            {"STEP": "annotation", "TOOL": tool, "VIEWS": views, "CORNERS": " ".join(corners)},
-                           args.threads, f"{work}/annotation_{tool}.log", tool)
+                           args.threads, f"{work}/annotation_{tool}.log", len(corners), tool)
         for result in results:
             mark = ""
             if result[5] != "0" or result[7] != "0":
@@ -281,8 +292,8 @@ def main():
         results = openroad("scripts/read_views.tcl",
                            {"STEP": "timing", "DB": f"{args.out}/final.odb", "CORNER": corner,
                             "SDC": args.sdc or f"{args.out}/views_work/model_sdc/func.sdc",
-                            "SPEF": f"{work}/routed_{corner}.spef", "PORTS": " ".join(ports)},
-                           args.threads, f"{work}/timing_{corner}.log")
+                            "SPEF": f"{views}/{args.design}_{corner}.spef", "PORTS": " ".join(ports)},
+                           args.threads, f"{work}/timing_{corner}.log", 1 + 3 * 4 * len(ports) // 3)
         timing = {}
         for result in results:
             if result[0] == "routed":
@@ -316,8 +327,12 @@ def main():
                         difference = (f"{liberty - nominal:6.1f}" if None not in (liberty, nominal) else f"{'-':>6}")
                         added = (f"{driver - nominal:7.1f}" if None not in (driver, nominal) else f"{'-':>7}")
                         shown = f"{signoff:8.1f}" if signoff is not None else f"{'-':>8}"
+                        mark = ""
+                        if (liberty is None) != (nominal is None):
+                            mark = "   <- one side has no figure"
+                            status = 1
                         print(f"  {interface:18} {name:17} {label:15} {edge:4} {cells[0]} {cells[1]} "
-                              f"{difference} {shown} {added}")
+                              f"{difference} {shown} {added}{mark}")
                         interface = ""
         print()
     return status

@@ -9,7 +9,8 @@ if {[info commands suppress_message] ne ""} {
 }
 
 # Drivers without parasitics, and those among them whose net has loads. A
-# port's net carries the port's name.
+# port's net carries the port's name. A report line that is not read, or a
+# count that differs from its list, stops the step.
 proc count_unannotated {} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
@@ -17,20 +18,31 @@ proc count_unannotated {} {
   set count(none) 0
   set count(loaded) 0
   set count(partial) 0
+  set stated {}
   set section ""
   foreach line [split $report \n] {
-    if {[regexp {^Found \d+ (partially )?unannotated} $line -> partly]} {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> number partly]} {
       set section [expr {$partly ne "" ? "partial" : "none"}]
+      dict set stated $section $number
       continue
     }
-    set name [string trim $line]
-    if {$name eq "" || $section eq ""} continue
+    if {$section eq "" || ![regexp {^ (\S+)$} $line -> name]} {
+      error "unread line in the annotation report: $line"
+    }
     incr count($section)
     if {$section eq "partial"} continue
     set pin [get_pins -quiet $name]
     set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+    # An open output gives the NULL object, not an empty list.
+    if {$net eq "NULL"} continue
     if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] > [llength $pin]} {
       incr count(loaded)
+    }
+  }
+  foreach section {none partial} {
+    if {![dict exists $stated $section] || [dict get $stated $section] != $count($section)} {
+      error "the annotation report's $section count and list differ"
     }
   }
   return "unannotated $count(none) with_loads $count(loaded) partial $count(partial)"
@@ -149,24 +161,10 @@ if {$::env(STEP) eq "read"} {
 }
 
 # ---------------------------------------------------------------------------
-# Routed database and its own extraction
+# Routed database with the views' SPEF
 # ---------------------------------------------------------------------------
+# The SPEF view is extracted from this database under its own names.
 read_db $::env(DB)
-
-# Registers named like their bus port bit (ahb_hrdata\[0\] beside the port
-# ahb_hrdata[0]) make OpenSTA read that port net's SPEF nodes as pins of the
-# register (STA-1652). In this session they take a _reg suffix.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$block findNet [string map {\\ {}} $name]] ne "NULL"} {
-    $inst rename [regsub {\\\[([0-9]+)\\\]$} $name {_reg\\[\1\\]}]
-  }
-}
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(SPEF)
 
 # ---------------------------------------------------------------------------
 # One corner, functional constraints without port drivers

@@ -365,69 +365,103 @@ an inverting output, so a chain inverts the data of some stages.
 ---------------------
 
 The core is a rectangle of 1.5:1 at 56% utilization of cells and macros.
-The plan's outline is about 188 um by 125 um (section 10.1). The RTL was
-frozen at commit db96727 with 42,282 synthesized cells, and the outline is
-fixed from then on at a die of 187.65 x 125.82 um and a core of
-185.49 x 123.66 um. A later RTL change needs a reason from a report, a
-review or a failing test. Macros stand in a top band and a bottom band, each flush with its
-core edge, and logic fills the middle band and the gaps in the bands.
+The plan's outline is about 188 um by 125 um (section 10.1). The flow sizes
+the outline from the synthesized netlist, before taps are inserted. The RTL
+was frozen at commit db96727 with 42,282 synthesized cells, and the outline
+has since been a die of 187.65 x 125.82 um and a core of 185.49 x 123.66 um
+(458 rows), 1.08 um in from every die edge. The row count, and with it the
+outline, stays the same while the cells' LEF area is between 5,444 and
+5,499 um2. A later RTL change needs a reason from a report, a review or a
+failing test. All positions below are in um from the die's south-west
+corner, the origin of the block's abstract.
 
-The macro positions are as follows. A position is the lower-left x in um
-from the core's west edge, and the R0 pin edge is west.
+Macros stand in a top band and a bottom band, each flush with its core edge,
+and logic fills the middle band and the gaps in the bands. Each band is
+filled from the west, with a planned channel before each macro. Every macro
+is then moved onto the M4 tracks of its pins, so the top band lies at
+y = 82.704 to 124.704, 0.036 um below the core's top edge, and the bottom
+band at y = 1.104 to 43.104, 0.024 um above its bottom edge.
+
+The macro positions are as follows. A position is the lower-left corner of
+the placed macro. The pin edge is west in R0 and east in MY.
 
 .. table:: Macro placement
 
-   ======================= ======= ====== ===========
-   Instance                Band    x      Orientation
-   ======================= ======= ====== ===========
-   ``u_index_way0``        top     0.0    MY
-   ``u_context_bank0_b``   top     75.12  MY
-   ``u_context_bank1_b``   top     96.16  R0
-   ``u_context_bank0_a``   top     115.04 R0
-   ``u_context_bank1_a``   top     133.92 R0
-   ``u_index_way1``        bottom  0.0    MY
-   ``u_context_bank2_b``   bottom  75.12  MY
-   ``u_context_bank3_b``   bottom  96.16  R0
-   ``u_context_bank2_a``   bottom  115.04 R0
-   ``u_context_bank3_a``   bottom  133.92 R0
-   ``u_wheel``             bottom  152.80 R0
-   ======================= ======= ====== ===========
+   ======================= ======= ======== ======== =========== ========
+   Instance                Band    x        y        Orientation Pin edge
+   ======================= ======= ======== ======== =========== ========
+   ``u_index_way0``        top       1.08    82.704  MY          east
+   ``u_context_bank0_b``   top      27.80    82.704  MY          east
+   ``u_context_bank1_b``   top      64.52    82.704  R0          west
+   ``u_context_bank0_a``   top      81.24    82.704  MY          east
+   ``u_context_bank1_a``   top     117.96    82.704  R0          west
+   ``u_index_way1``        bottom    1.08     1.104  MY          east
+   ``u_context_bank2_b``   bottom   27.80     1.104  MY          east
+   ``u_context_bank3_b``   bottom   64.52     1.104  R0          west
+   ``u_context_bank2_a``   bottom   81.24     1.104  MY          east
+   ``u_context_bank3_a``   bottom  117.96     1.104  R0          west
+   ``u_wheel``             bottom  178.21     1.104  R0          west
+   ======================= ======= ======== ======== =========== ========
 
-The index ways face east toward the compare logic. The terms halves face a
-4.32 um channel at the centre line (x = 91.84 to 96.16), and the evaluator
-lies between the top and bottom pairs. The wheel halves and ``u_wheel`` face
-west into their own channels. The middle band holds event input, hash, index compare, close queue and
-close sequencer in the west, evaluator and side lane in the centre, and
-start input, wheel engine and result queue in the east. The north-east
-corner, east of x = 150.64 in the top band, is free of macros and holds the
-host interface, its registers and the timebase input.
+The index ways face east toward the compare logic, across a 10 um channel
+(x = 17.80 to 27.80). The terms halves of banks 0 and 1 face each other
+across a 20 um channel (x = 44.52 to 64.52), as do those of banks 2 and 3,
+and the evaluator lies between the top and bottom pairs. The wheel halves
+face each other in the same way across a 20 um channel (x = 97.96 to
+117.96). ``u_context_bank1_b`` and ``u_context_bank0_a`` stand back to back
+at x = 81.24 with no channel, as do ``u_context_bank3_b`` and
+``u_context_bank2_a``. ``u_wheel`` is flush with the core's east edge and
+faces west toward the wheel engine. The six channels carry soft placement
+blockages, so global placement leaves them empty, while repair and hold
+buffers can still be legalized there.
 
-Every macro has a halo of 2.16 um (eight rows) on each side, so no pin edge
-abuts another macro. The halo at the pin edge is the channel for hold
-buffers. A macro has 74 signal inputs, and five ``HB1xp67_ASAP7_75t_L``
-(0.058 um2) on each come to about 22 um2, which a 2.16 um by 42 um channel
-holds at about 24% density.
+Logic has no region of its own, so its arrangement is the placer's. In the
+routed layout of run route-2, the event input and index compare lie in the
+west of the middle band, beside the book pins and between the index ways.
+The close queue spreads over the centre and east of the middle band and
+into the bottom band east of ``u_context_bank3_a``. The start input and
+result queue lie at the east end of the middle band, and the wheel engine
+fills the bottom band between ``u_context_bank3_a`` and ``u_wheel``. The
+north-east corner, east of x = 134.68 in the top band, is free of macros and
+holds the side lane, the host interface and its registers, and the timebase
+input registers.
+
+Every macro has a halo of 2.16 um (eight rows) on each side. The halo has
+no rows, so no cell touches a macro. Hold buffers for the macro inputs go
+in the channels. A macro has 74 signal inputs, and five
+``BUFx2_ASAP7_75t_L`` (0.073 um2) on each come to about 27 um2. A 10 um
+channel has about 5.6 um of rows between the halos and holds them at about
+11% density over the macro's 42 um height. A 20 um channel has about 15.6 um
+of rows for two pin edges, which gives about 8%. The routed layout uses at
+most about 3% of any channel's rows.
 
 8.2 Pins
 --------
 
-The pins are placed by interface on these edges.
+The pins are placed by interface. Each interface has a region of its edge
+that ends 4.16 um (the 2.16 um halo and 2 um more) short of the macros flush
+with that edge and of the core's corners. Placement orders the pins inside
+the region, at least two tracks apart, so the placed span can be narrower.
+The regions and the placed pins are as follows.
 
 .. table:: Pin sides
 
-   ================================== ====== ===== ====================================
-   Ports                              Edge   Pins  Span
-   ================================== ====== ===== ====================================
-   ``book_*``                         west   205   middle band, y = 44.2 to 80.8
-   ``gw_*``, ``pub_*``                east   164   full height
-   ``hclk``, ``ahb_*``, ``tbase_*``   north  118   north-east corner, x = 153 to 187
-   ``clk``, ``rst_n``, ``scan_*``     south  19    between way 1 and the terms halves
-   ================================== ====== ===== ====================================
+   ================================== ====== ===== ===== ===================== =====================
+   Ports                              Edge   Layer Pins  Region                Placed pin centres
+   ================================== ====== ===== ===== ===================== =====================
+   ``book_*``                         west   M4    205   y = 47.26 to 78.54    y = 47.34 to 78.54
+   ``gw_*``, ``pub_*``                east   M4    164   y = 47.26 to 120.58   y = 51.85 to 97.93
+   ``hclk``, ``ahb_*``, ``tbase_*``   north  M5    118   x = 138.84 to 182.41  x = 143.44 to 182.32
+   ``clk``, ``rst_n``, ``scan_*``     south  M5    19    x = 138.84 to 174.05  x = 138.92 to 173.96
+   ================================== ====== ===== ===== ===================== =====================
 
 The index ways sit at the west end of both bands, so the book pins lie
-between them, about 0.18 um apart, or 3.7 M4 tracks a pin. North and south
-pins are on M5. The west edge is the densest, and the floorplan check must
-confirm it.
+between them. Their region gives each pin about 0.15 um, or 3.2 M4 tracks.
+The west edge is the densest, and the floorplan check must confirm it.
+``u_wheel`` stands at the east end of the bottom band, so the gateway and
+publisher pins start above it, and the clock, reset and scan pins lie
+between it and ``u_context_bank3_a``. The fabric and timebase pins use the
+free north-east corner.
 
 9 Power
 =======
@@ -470,16 +504,19 @@ The macro area comes from the LEF sizes, 16.72 x 42.0 um for the 256x64 and
    cell area           5,760 um2           5,330 um2
    core area           23,453 um2          22,938 um2
    outline W x H       188 x 125 um        185.49 x 123.66 um
-   utilization         55.9%               56% with taps
+   utilization         55.9%               56.0% before taps
    =================== =================== ===========================
 
 The plan's cell area uses an average of 0.12 um2 a cell and is not
 measured. At 188 by 125 um, cells take about 36% of the 16,126 um2 left
 beside the macros. Each band is 42.0 um high, the macro height. With the
-2.16 um halo on each band's inner edge, the middle band is
-125 - 2 x 44.16 = 36.7 um high and 188 um wide, about 6,900 um2. Top band
-macros end at x = 150.64 and bottom band macros at 161.16, which leaves the
-east end of both bands to logic.
+2.16 um halo on each band's inner edge, the plan's middle band is
+125 - 2 x 44.16 = 36.7 um high and 188 um wide, about 6,900 um2. In the
+frozen outline it is 35.28 um high (y = 45.264 to 80.544) and 185.49 um
+wide, about 6,540 um2. Top band macros end at x = 134.68, and so do the
+banks in the bottom band, where ``u_wheel`` is flush with the core's east
+edge from x = 178.21. That leaves the east 51.89 um of the top band and
+43.53 um of the bottom band to logic.
 
 10.2 Index cycle
 ----------------

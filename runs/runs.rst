@@ -29,6 +29,8 @@ count of sign-off's drc and routing checks.
    cts-1   95c0346    tree      +17.3  0     -7.4   not run  not run 14,504      2026-12-23-cts-1.rst
    route-2 f721894    GDS       +5.8   0     +4.0   0        0       14,579      2026-12-23-route-2.rst
    cts-2   f51c0b8    grt       +30.2  0     +10.0  0        not run 14,528      2026-12-23-cts-2.rst
+   route-3 e8219c1    GDS       +45.8  0     +4.6   0        1       14,528      2026-12-23-route-3.rst
+   eco-2   69b5b39    ECO       --     --    --     --       0       --          2026-12-23-eco-2.rst
    ======= ========== ========= ====== ===== ====== ======== ======= =========== =========================
 
 2 Function runs

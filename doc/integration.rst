@@ -15,8 +15,12 @@ the book engine. The chip carries eight copies, one for each matching
 engine, all of this one layout. The block has one level: it is hardened
 flat, holds no hardened partition, and so needs no flat timing across a
 hierarchy and no sharing of its IR limit between levels. The figures of
-this document come from run route-2 (commit f721894) unless a row names
-another source. The block is not signed off: the sign-off command passes every check but the clock-pin slew, and the project's clock-skew check fails (section 3).
+this document come from run route-3 (the flow of commit e8219c1) unless a
+row names another source. Release 1.0 (run route-2) is not signed off.
+Route-3 passes every sign-off check but routing and DRC, which fail on one
+M4 spacing miss that the ECO stage routes clear (run eco-2). The sign-off
+of the patched layout in one release run had not finished when these notes
+were written.
 
 2 Outline and pins
 ==================
@@ -25,8 +29,9 @@ The die is 187.65 x 125.82 um (core 185.49 x 123.66 um, 1.08 um margin),
 fixed at the RTL freeze. The eleven SRAMs stand in bands along the north and
 south edges. Signal pins are on M4 (west and east edges) and M5 (north and
 south edges); the supply pins are the M9 straps. Every data input and output
-is registered at the port. The pins by edge, as the LEF view of run route-1
-gives them, are listed below.
+is registered at the port. The pins by edge, as the LEF view of route-2's
+layout gives them (pin-shape extents; the pin placement is unchanged on
+route-3), are listed below.
 
 .. table:: Pin map
 
@@ -34,8 +39,8 @@ gives them, are listed below.
    Ports                      Edge   Layer  Pins  Span (um)
    ========================== ====== ====== ===== ==========================
    ``book_*``                 west   M4     205   y 47.3 to 78.5
-   ``gw_*``, ``pub_*``        east   M4     164   y 47.3 to 92.7
-   ``hclk``, ``ahb_*``,       north  M5     118   x 140.6 to 182.3
+   ``gw_*``, ``pub_*``        east   M4     164   y 51.8 to 97.9
+   ``hclk``, ``ahb_*``,       north  M5     118   x 143.4 to 182.3
    ``tbase_*``
    ``clk``, ``rst_n``,        south  M5     19    x 138.9 to 174.0
    ``scan_*``
@@ -55,23 +60,24 @@ delays below let the top balance its own tree against the block's, and the
 port budgets count from the mean register arrival, so a top that delivers
 each clock at its port can use them as given.
 
-.. table:: Clock trees (route-2, extracted)
+.. table:: Clock trees (route-3, extracted)
 
    ====== ====== ============== ============== ============== ==========
    Clock  Corner Insertion min  Insertion mean Insertion max  Skew
    ====== ====== ============== ============== ============== ==========
-   clk    SS     319.7 ps       380.1 ps       449.4 ps       129.7 ps
-   clk    FF     166.8 ps       195.8 ps       239.0 ps       72.2 ps
-   hclk   SS     134.5 ps       138.7 ps       141.0 ps       6.5 ps
-   hclk   FF     69.6 ps        70.6 ps        71.2 ps        1.6 ps
+   clk    SS     318.3 ps       341.8 ps       382.5 ps       64.2 ps
+   clk    FF     174.0 ps       188.4 ps       219.5 ps       45.5 ps
+   hclk   SS     76.7 ps        106.5 ps       118.7 ps       41.9 ps
+   hclk   FF     42.5 ps        59.0 ps        65.6 ps        23.1 ps
    ====== ====== ============== ============== ============== ==========
 
 The skew between the registers at the ports and the mean arrival, which
-the port budgets depend on, is 55.9 ps at SS, 38.3 ps at TT and 29.1 ps at FF for ``clk`` (limit
-62.5 ps) and under 3 ps for ``hclk``. The ``clk`` skew at SS and the latest
-arrival miss the block's own limits of 75 ps and 400 ps, and 23 clock pins
-reach 85.6 ps of slew at TT against 60 ps. These are open items of the
-block.
+the port budgets depend on, is 17.2 ps at SS, 15.8 ps at TT and 15.0 ps at
+FF for ``clk`` (limit 62.5 ps), and 27.6, 21.3 and 17.8 ps for ``hclk``
+(limit 125 ps). The mean register arrival is 320.4 ps at SS and 201.3 ps at
+FF for ``clk``, and 99.4 and 63.2 ps for ``hclk`` (sign-off's figures). The
+worst clock-pin slew is 37.8 ps at TT. The ``clk`` tree is balanced by 502
+``BUFx2`` pads (specification, section 10.9).
 
 4 Port budgets
 ==============
@@ -187,20 +193,27 @@ below.
 The drop analysis places each SRAM's power at its own supply pins. The
 block's power and drop are as follows.
 
-.. table:: Power and drop (route-2)
+.. table:: Power and drop
 
    ===================== ================================================
    Figure                Value
    ===================== ================================================
-   power at TT           51.9 mW (sign-off, workload, its own SRAM figures
-                         added to the estimates)
-   power at SS and TT    25.7 and 26.5 mW (project check on run route-1,
-                         SRAM estimates in place of the Liberty figures)
-   drop VDD              12.3 mV, 1.75% (sign-off)
-   drop VSS              20.9 mV, 2.99% (sign-off), at the west-edge SRAMs
-   drop at SS            2.27% VDD, 3.43% VSS (project PSM check, run
-                         route-1)
+   power at TT           52.3 mW (sign-off on route-3, workload, its own
+                         SRAM figures added to the estimates)
+   power at SS and TT    25.8 and 26.4 mW (project check on route-2's
+                         layout, SRAM estimates in place of the Liberty
+                         figures)
+   drop VDD              12.3 mV, 1.76% (sign-off, route-3)
+   drop VSS              21.0 mV, 2.997% (sign-off, route-3), at the
+                         west-edge SRAMs
+   drop at SS            2.48% VDD, 3.76% VSS (project PSM check on
+                         route-2's layout)
    ===================== ================================================
+
+The project's drop check at SS exceeds 3% on VSS at the west-edge index
+SRAMs, where 559 nodes lie over the limit. The limit is judged at TT by the
+sign-off command; a chip that runs its drop at SS must expect the VSS
+figure above.
 
 10 Memories
 ===========
@@ -254,9 +267,12 @@ pad of section 9; the 17 scan ports; and a placement on its routing grid.
 
 The Liberty arcs are nominal: they carry no derate and no clock
 uncertainty, so the top applies its own. Setup and hold in the models agree
-with the block's own timing to 0.1 ps and clock-to-output to 3 ps at the
-same conditions (run route-1). The models give the late path only, so
-for hold at the top they are 6 to 8 ps optimistic at FF against the early
-path. The maximum delay on ``rst_n`` is not in the model, and the top must
+with the block's own timing to 0.1 ps, and clock-to-output to 2.3 ps at SS
+and 1.6 ps at FF, at the same conditions (views of route-2's layout). The
+models give the late clock-to-output only, so for hold at the top they are
+8.7 to 15.5 ps optimistic at SS and 3.7 to 7.3 ps at FF against the early
+path. The netlist and SPEF views are written straight from the final
+database, whose port nets carry their ports' names, and every loaded net is
+annotated when OpenROAD or sta reads them. The maximum delay on ``rst_n`` is not in the model, and the top must
 constrain it. The kit's extraction rules have one corner, so the three
 SPEF files hold the same values.

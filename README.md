@@ -12,17 +12,22 @@ start order, each after the previous allocation's fence. It is hardened
 flat on ASAP7 at 800 MHz with eleven SRAM macros (ten 256x64 and one 256x32,
 the 256x128 shape being withdrawn). The chip carries eight copies.
 
-![Routed block, run route-2](runs/2026-12-23-route-2.png)
+![Routed block, run route-3](runs/2026-12-23-route-3.png)
 
-The block is **not signed off**. Run route-2 (commit f721894, record in
-`runs/`) built it from RTL to GDS in a fresh worktree and ran `signoff` in
-both modes from `make signoff`: SIGNOFF OPEN, 26 checks passed and one open.
-Setup, hold, slew, capacitance, parasitics, power and IR drop pass. The
-open check is the clock-pin slew (85.6 ps at TT against 60 ps on 23 of
-8,167 pins), and the project's own clock-skew check fails (129.7 ps at SS
-against 75 ps, latest arrival 449.4 ps against 400 ps). `signoff/pending`
-lists both with their causes. Release 1.0 is this state: the routed block
-of route-2 is handed over as the best routed database, not signed off.
+The block is **not signed off yet**. Release 1.0 (commit f721894, run
+route-2) is the handed-over database and is not signed off: its clock-pin
+slew and clock skew missed. Since then the clock trees are SLVT and
+balanced by pads (run cts-2), and run route-3 built the block from the
+same placed database that a clean build of commit e8219c1 gives. On it,
+`signoff` passed 25 checks, including clocks (slew 37.8 ps at TT), setup,
+hold, power and IR drop, and the project's skew check passes (64.2 ps at
+SS, latest arrival 382.5 ps). Routing and DRC failed on one M4 spacing
+miss at a supply via stack, and the record check on the figures that
+moved. The ECO stage now routes that net again, and on a copy of route-3
+routing, DRC, LVS and placement pass (run eco-2). Nothing is listed in
+`signoff/pending`. The release run of commit e0c1359 (`make signoff` with
+`SIGNOFF_FLAGS=--record` from a clean worktree) has not finished, so
+release 1.1 is not declared.
 
 ## RTL freeze
 
@@ -34,31 +39,32 @@ commit 2792d1c, 42,184 synthesized cells). The die outline is fixed at
 
 ## Targets and results
 
-Figures come from run route-2 at commit f721894. Timing is `signoff`'s, on
-the routed layout with extracted parasitics, 5% OCV and 10% on the SRAMs'
-typical-only views, so paths through the SRAMs are estimates.
+Figures come from run route-3 (flow of commit e8219c1, sign-off
+configuration of 72bb34a) unless a row names another run. Timing is
+`signoff`'s, on the routed layout with extracted parasitics, 5% OCV and 10%
+on the SRAMs' typical-only views, so paths through the SRAMs are estimates.
 
 | Target | Result | Run | Status |
 |---|---|---|---|
-| core clock 1.25 ns at SS 0.63 V 100 C | setup +5.8 ps at SS, +206.3 ps at TT, +288.3 ps at FF | route-2 | met |
-| hold at SS, TT and FF | +27.4 ps at SS, +12.1 ps at TT, +4.0 ps at FF | route-2 | met |
-| fabric clock 2.5 ns, asynchronous | crossings bounded at 1.25 ns; crossings check passes | route-2 | met |
-| modes func and shift, full scan, clock gating | 8,167 scan flops on 8 chains; shift setup +599.9 ps; scan flush passes | route-2 | met |
-| port budgets 500 / 650 / 1,000 / 625 ps | port-register skew 55.9 ps at SS (limit 62.5) | route-2 | met |
-| outline 1.5:1 at 56% | 185.49 x 123.66 um core, 56% at the floorplan, 63.6% routed | route-2 | met |
-| signals on M1 to M7, M8 and M9 power only | router and DRC: 0 violations; LVS passes | route-2 | met |
-| SLVT at most 32% of cells | 2.1% | route-2 | met |
-| static IR drop within 3% per rail | 1.75% VDD, 2.99% VSS (bumps at 50 um, 16 um pads assumed) | route-2 | met, with little margin on VSS |
-| clock-pin slew at most 60 ps | 85.6 ps at TT on 23 pins | route-2 | missed (pending) |
-| clk skew 75 ps, insertion 400 ps (project) | 129.7 ps and 449.4 ps at SS; 72.2 ps at FF | route-2 | missed (pending) |
+| core clock 1.25 ns at SS 0.63 V 100 C | setup +45.8 ps at SS, +209.7 ps at TT, +291.4 ps at FF | route-3 | met |
+| hold at SS, TT and FF | +15.4 ps at SS, +9.0 ps at TT, +4.6 ps at FF | route-3 | met |
+| fabric clock 2.5 ns, asynchronous | crossings bounded at 1.25 ns; crossings check passes | route-3 | met |
+| modes func and shift, full scan, clock gating | 8,167 scan flops on 8 chains; shift setup +609.1 ps; scan flush passes on route-2 | route-3, route-2 | met |
+| port budgets 500 / 650 / 1,000 / 625 ps | port-register skew 17.2 ps at SS (limit 62.5) | route-3 | met |
+| outline 1.5:1 at 56% | 185.49 x 123.66 um core, 56% at the floorplan, 63% routed | route-3 | met |
+| signals on M1 to M7, M8 and M9 power only | 1 M4 spacing miss on route-3, 0 after the ECO; LVS passes | route-3, eco-2 | met after the ECO (release run pending) |
+| SLVT at most 32% of cells | 6.5% | route-3 | met |
+| static IR drop within 3% per rail | 1.76% VDD, 2.997% VSS (bumps at 50 um, 16 um pads assumed) | route-3 | met, with almost no margin on VSS |
+| clock-pin slew at most 60 ps | 37.8 ps at TT, 0 pins over | route-3 | met |
+| clk skew 75 ps, insertion 400 ps (project) | 64.2 ps and 382.5 ps at SS; 45.5 ps at FF | route-3 | met |
 | one book event every 3 cycles | 3.000 | bench, test=workload | met |
 | one start every 8 cycles | 8.000 | bench, test=workload | met |
 | decision latency at most 7 cycles | 6 | bench, all runs | met |
-| about 48,000 cells | 42,184 synthesized, 50,947 placed (taps aside) | route-2 | met |
+| about 48,000 cells | 42,184 synthesized, 50,299 placed with 502 clock pads (taps aside) | route-3 | met |
 
-Power from the workload is 51.9 mW at TT (`signoff`, with its SRAM figures
-added to the estimates); the project's own check, run on route-1's layout,
-gives 25.7 mW at SS and 26.5 mW at TT with the SRAM estimates of 19.0 mW in
+Power from the workload is 52.3 mW at TT (`signoff`, with its SRAM figures
+added to the estimates). The project's own check, run on route-2's layout,
+gives 25.8 mW at SS and 26.4 mW at TT with the SRAM estimates of 19.0 mW in
 place of the Liberty figures.
 
 ## Closed and open
@@ -68,28 +74,31 @@ Closed: the interface specification and the plan, the design review table
 and reference model (twelve runs, 100% of lines and branches, 30 of 30 and
 20 of 20 mutants), the Murphi models, the constraints of both modes, and
 the flow from RTL to GDS with wire values fitted to the kit's extraction,
-a clustered scan-enable tree and a scripted ECO stage. Of `signoff`, all
-checks but clocks pass on route-2. The project's own checks pass except
-the clock-skew check; each has a bad copy that must make it fail.
+a clustered scan-enable tree, clock trees balanced by pads and a scripted
+ECO stage. On route-3 every `signoff` check passes but routing and DRC (one
+miss, routed clear by the ECO in run eco-2) and record (figures moved from
+route-2). The hand-off views (`make views`, `make read-views`) read back
+with every loaded net annotated on route-2's layout, and `make signoff` now
+builds and reads them.
 
 Open:
 
-- clock-pin slew at TT and the clk skew and insertion delay at SS. The
-  tree built with SS alone and dummy loads still places some gated groups
-  a level above others, and the SRAM clock buffers hang on long leaf-level
-  nets. Two attempts are recorded (route-1, route-2, with cts-1 before
-  routing); a delay ahead of each early clock gate is the untried third.
+- release 1.1: the clean-worktree `make signoff` of commit e0c1359 has not
+  finished, so the full sign-off of the ECO-patched layout, the project's
+  checks and the views on it are not yet read.
+- the project's own drop check at SS reads 3.76% on VSS on route-2's
+  layout (at the west-edge SRAMs), against `signoff`'s 2.997% at TT. The
+  limit is judged by `signoff`; the SS figure is given as a warning.
 - the ECO round runs only on request (`ECO_ROUND=1`): on route-1 it timed
   its new cells on wire-load estimates and made setup worse (run eco-1).
-- `make views` and the project's annotation, power and drop checks were
-  written and run on route-1's layout, not yet on route-2's. The project's
-  drop check at SS read 3.43% on VSS there, against `signoff`'s 2.99%.
+- a balance of the clock tree on global-routing estimates did not converge
+  (run cts-2), so the pads are set on placement estimates only.
 - a write whose data phase meets a falling `ahb_hresetn` takes the data on
   `ahb_hwdata` at the next edge, so the manager must hold it (interface
   specification, section 9.2).
 
 `lock` passes in the working checkout and reads not applicable in a
-worktree.
+worktree outside it.
 
 ## Build
 
@@ -104,7 +113,7 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make finish` | synthesis to GDS into `build/auction_scheduler/` (about 2 hours at 8 threads) |
 | `make views` | hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC) into `build/auction_scheduler/views/` |
 | `make check-annotation check-power check-ir` | the project's own parasitic, workload power and drop checks; each has a `-fails` twin |
-| `make signoff` | everything to GDS, then `signoff run` and, beside it, the project's checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | everything to GDS, then `signoff run` and, beside it, the project's checks and the views; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make check-floorplan check-vt check-skew-final check-scan check-four-state` | single project checks; each has a `-fails` twin on a bad copy |
 | `make model` | the Murphi models |
 | `signoff run signoff/auction_scheduler.toml --only design,bench` | the testbench |

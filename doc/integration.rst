@@ -16,11 +16,9 @@ engine, all of this one layout. The block has one level: it is hardened
 flat, holds no hardened partition, and so needs no flat timing across a
 hierarchy and no sharing of its IR limit between levels. The figures of
 this document come from run route-3 (the flow of commit e8219c1) unless a
-row names another source. Release 1.0 (run route-2) is not signed off.
-Route-3 passes every sign-off check but routing and DRC, which fail on one
-M4 spacing miss that the ECO stage routes clear (run eco-2). The sign-off
-of the patched layout in one release run had not finished when these notes
-were written.
+row names another source. Release 1.1 (commit e0c1359, run release-1.1)
+is signed off: its layout equals route-3's with one net routed again by
+the ECO stage (run eco-2), and its figures equal route-3's.
 
 2 Outline and pins
 ==================

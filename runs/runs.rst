@@ -31,6 +31,7 @@ count of sign-off's drc and routing checks.
    cts-2   f51c0b8    grt       +30.2  0     +10.0  0        not run 14,528      2026-12-23-cts-2.rst
    route-3 e8219c1    GDS       +45.8  0     +4.6   0        1       14,528      2026-12-23-route-3.rst
    eco-2   69b5b39    ECO       --     --    --     --       0       --          2026-12-23-eco-2.rst
+   release e0c1359    GDS       +45.8  0     +4.6   0        0       14,528      2026-12-23-release-1.1.rst
    ======= ========== ========= ====== ===== ====== ======== ======= =========== =========================
 
 2 Function runs

@@ -14,20 +14,15 @@ the 256x128 shape being withdrawn). The chip carries eight copies.
 
 ![Routed block, run route-3](runs/2026-12-23-route-3.png)
 
-The block is **not signed off yet**. Release 1.0 (commit f721894, run
-route-2) is the handed-over database and is not signed off: its clock-pin
-slew and clock skew missed. Since then the clock trees are SLVT and
-balanced by pads (run cts-2), and run route-3 built the block from the
-same placed database that a clean build of commit e8219c1 gives. On it,
-`signoff` passed 25 checks, including clocks (slew 37.8 ps at TT), setup,
-hold, power and IR drop, and the project's skew check passes (64.2 ps at
-SS, latest arrival 382.5 ps). Routing and DRC failed on one M4 spacing
-miss at a supply via stack, and the record check on the figures that
-moved. The ECO stage now routes that net again, and on a copy of route-3
-routing, DRC, LVS and placement pass (run eco-2). Nothing is listed in
-`signoff/pending`. The release run of commit e0c1359 (`make signoff` with
-`SIGNOFF_FLAGS=--record` from a clean worktree) has not finished, so
-release 1.1 is not declared.
+**Release 1.1 is signed off.** It is commit e0c1359: `make signoff
+SIGNOFF_FLAGS=--record` in a fresh worktree (run release-1.1) gave
+SIGNOFF PASS with 28 checks passed, lock included, and nothing pending,
+and the project's own checks passed (the record lists each). Its layout
+is byte-identical to that of runs route-3 and eco-2, whose figures and
+picture are used below. Release 1.0 (commit f721894, run route-2) was not
+signed off: its clock-pin slew and clock skew missed. Since then the clock
+trees are SLVT and balanced by pads (run cts-2), and the ECO stage routes
+one net clear of a supply via stack (run eco-2).
 
 ## RTL freeze
 
@@ -39,28 +34,28 @@ commit 2792d1c, 42,184 synthesized cells). The die outline is fixed at
 
 ## Targets and results
 
-Figures come from run route-3 (flow of commit e8219c1, sign-off
-configuration of 72bb34a) unless a row names another run. Timing is
+Figures come from run release-1.1 (commit e0c1359), whose layout and
+figures equal those of run route-3, unless a row names another run. Timing is
 `signoff`'s, on the routed layout with extracted parasitics, 5% OCV and 10%
 on the SRAMs' typical-only views, so paths through the SRAMs are estimates.
 
 | Target | Result | Run | Status |
 |---|---|---|---|
-| core clock 1.25 ns at SS 0.63 V 100 C | setup +45.8 ps at SS, +209.7 ps at TT, +291.4 ps at FF | route-3 | met |
-| hold at SS, TT and FF | +15.4 ps at SS, +9.0 ps at TT, +4.6 ps at FF | route-3 | met |
-| fabric clock 2.5 ns, asynchronous | crossings bounded at 1.25 ns; crossings check passes | route-3 | met |
-| modes func and shift, full scan, clock gating | 8,167 scan flops on 8 chains; shift setup +609.1 ps; scan flush passes on route-2 | route-3, route-2 | met |
-| port budgets 500 / 650 / 1,000 / 625 ps | port-register skew 17.2 ps at SS (limit 62.5) | route-3 | met |
-| outline 1.5:1 at 56% | 185.49 x 123.66 um core, 56% at the floorplan, 63% routed | route-3 | met |
-| signals on M1 to M7, M8 and M9 power only | 1 M4 spacing miss on route-3, 0 after the ECO; LVS passes | route-3, eco-2 | met after the ECO (release run pending) |
-| SLVT at most 32% of cells | 6.5% | route-3 | met |
-| static IR drop within 3% per rail | 1.76% VDD, 2.997% VSS (bumps at 50 um, 16 um pads assumed) | route-3 | met, with almost no margin on VSS |
-| clock-pin slew at most 60 ps | 37.8 ps at TT, 0 pins over | route-3 | met |
-| clk skew 75 ps, insertion 400 ps (project) | 64.2 ps and 382.5 ps at SS; 45.5 ps at FF | route-3 | met |
+| core clock 1.25 ns at SS 0.63 V 100 C | setup +45.8 ps at SS, +209.7 ps at TT, +291.4 ps at FF | release-1.1 | met |
+| hold at SS, TT and FF | +15.4 ps at SS, +9.0 ps at TT, +4.6 ps at FF | release-1.1 | met |
+| fabric clock 2.5 ns, asynchronous | crossings bounded at 1.25 ns; crossings check passes | release-1.1 | met |
+| modes func and shift, full scan, clock gating | 8,167 scan flops on 8 chains; shift setup +609.1 ps; scan flush passes | release-1.1 | met |
+| port budgets 500 / 650 / 1,000 / 625 ps | port-register skew 17.2 ps at SS (limit 62.5) | release-1.1 | met |
+| outline 1.5:1 at 56% | 185.49 x 123.66 um core, 56% at the floorplan, 63% routed | release-1.1 | met |
+| signals on M1 to M7, M8 and M9 power only | router and DRC: 0 violations after the ECO (1 M4 miss on route-3); LVS passes | release-1.1 | met |
+| SLVT at most 32% of cells | 6.5% | release-1.1 | met |
+| static IR drop within 3% per rail | 1.76% VDD, 2.997% VSS (bumps at 50 um, 16 um pads assumed) | release-1.1 | met, with almost no margin on VSS |
+| clock-pin slew at most 60 ps | 37.8 ps at TT, 0 pins over | release-1.1 | met |
+| clk skew 75 ps, insertion 400 ps (project) | 64.2 ps and 382.5 ps at SS; 45.5 ps at FF | release-1.1 | met |
 | one book event every 3 cycles | 3.000 | bench, test=workload | met |
 | one start every 8 cycles | 8.000 | bench, test=workload | met |
 | decision latency at most 7 cycles | 6 | bench, all runs | met |
-| about 48,000 cells | 42,184 synthesized, 50,299 placed with 502 clock pads (taps aside) | route-3 | met |
+| about 48,000 cells | 42,184 synthesized, 50,299 placed with 502 clock pads (taps aside) | release-1.1 | met |
 
 Power from the workload is 52.3 mW at TT (`signoff`, with its SRAM figures
 added to the estimates). The project's own check, run on route-2's layout,
@@ -72,23 +67,20 @@ place of the Liberty figures.
 Closed: the interface specification and the plan, the design review table
 (every row passed, R15 closed by the field layouts), the RTL, the testbench
 and reference model (twelve runs, 100% of lines and branches, 30 of 30 and
-20 of 20 mutants), the Murphi models, the constraints of both modes, and
-the flow from RTL to GDS with wire values fitted to the kit's extraction,
-a clustered scan-enable tree, clock trees balanced by pads and a scripted
-ECO stage. On route-3 every `signoff` check passes but routing and DRC (one
-miss, routed clear by the ECO in run eco-2) and record (figures moved from
-route-2). The hand-off views (`make views`, `make read-views`) read back
-with every loaded net annotated on route-2's layout, and `make signoff` now
-builds and reads them.
+20 of 20 mutants), the Murphi models, the constraints of both modes, the
+flow from RTL to GDS with wire values fitted to the kit's extraction, a
+clustered scan-enable tree, clock trees balanced by pads and a scripted ECO
+stage, every `signoff` check, the project's own checks, and the hand-off
+views, which `make signoff` builds and reads back.
 
-Open:
+Open and known weaknesses:
 
-- release 1.1: the clean-worktree `make signoff` of commit e0c1359 has not
-  finished, so the full sign-off of the ECO-patched layout, the project's
-  checks and the views on it are not yet read.
-- the project's own drop check at SS reads 3.76% on VSS on route-2's
-  layout (at the west-edge SRAMs), against `signoff`'s 2.997% at TT. The
-  limit is judged by `signoff`; the SS figure is given as a warning.
+- the VSS drop is 2.997% against 3% at TT, so any change of the bumps or
+  the SRAM power estimates needs the drop run again. The project's own
+  drop check at SS reads 3.76% on VSS on route-2's layout; the limit is
+  judged by `signoff`, and the SS figure is given as a warning.
+- the ECO's list of nets to route clear of via stacks names the flow's own
+  net names, which hold only for this netlist and placement.
 - the ECO round runs only on request (`ECO_ROUND=1`): on route-1 it timed
   its new cells on wire-load estimates and made setup worse (run eco-1).
 - a balance of the clock tree on global-routing estimates did not converge
@@ -96,9 +88,8 @@ Open:
 - a write whose data phase meets a falling `ahb_hresetn` takes the data on
   `ahb_hwdata` at the next edge, so the manager must hold it (interface
   specification, section 9.2).
-
-`lock` passes in the working checkout and reads not applicable in a
-worktree outside it.
+- the SRAM views are typical-only, so every SRAM path, the SRAM power and
+  the drop at the SRAMs are estimates.
 
 ## Build
 

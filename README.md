@@ -17,7 +17,9 @@ the 256x128 shape being withdrawn). The chip carries eight copies.
 **Release 1.1 is signed off.** It is commit e0c1359: `make signoff
 SIGNOFF_FLAGS=--record` in a fresh worktree (run release-1.1) gave
 SIGNOFF PASS with 28 checks passed, lock included, and nothing pending,
-and the project's own checks passed (the record lists each). Its layout
+and the project's own checks passed (the record lists each). Its figures
+were written to `runs/signoff.csv` by that run and committed after it, so
+the record check of a later `make signoff` compares with them. Its layout
 is byte-identical to that of runs route-3 and eco-2, whose figures and
 picture are used below. Release 1.0 (commit f721894, run route-2) was not
 signed off: its clock-pin slew and clock skew missed. Since then the clock

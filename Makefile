@@ -142,7 +142,7 @@ $(OUT)/route.odb: $(STAMPS)/route
 eco: $(OUT)/eco.odb
 
 $(STAMPS)/eco: FORCE $(OUT)/route.odb
-	@$(STAMP) $@ $(OUT)/route.odb flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/eco_unroute.tcl flow/eco_drc.tcl flow/auction_scheduler/drc_fixes.tcl flow/port_nets.tcl $(OR_COMMON)
+	@$(STAMP) $@ $(OUT)/route.odb flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/eco_unroute.tcl flow/eco_drc.tcl flow/port_nets.tcl $(OR_COMMON)
 
 $(OUT)/eco.odb: $(STAMPS)/eco
 	@mkdir -p $(LOGS)
@@ -272,7 +272,8 @@ SIGNOFF_FLAGS ?=
 PROJECT_CHECKS := check-cells check-withdrawn check-floorplan check-floorplan-fails check-chains-fails \
                   check-vt check-vt-fails check-skew-final check-skew-fails \
                   check-scan check-scan-fails check-four-state check-four-state-fails \
-                  views read-views
+                  check-annotation check-annotation-fails check-power check-power-fails \
+                  check-ir check-ir-fails views read-views
 
 signoff: $(OUT)/final.gds
 	@mkdir -p $(OUT)/signoff_logs

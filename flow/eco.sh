@@ -4,8 +4,8 @@
 # ---------------------------------------------------------------------------
 # Usage: flow/eco.sh OPENROAD_COMMAND LOG_FOLDER. The router can stop with
 # DRT-1231 on a pin whose cell did not change; that cell's nets are then
-# routed again, up to three times. The nets of flow/auction_scheduler/
-# drc_fixes.tcl are routed again last.
+# routed again, up to three times. Last, flow/eco_drc.tcl routes again the
+# nets that the router's checker finds too close to the supply grid.
 set -u
 openroad=$1
 logs=$2
@@ -34,7 +34,7 @@ else
   done
 fi
 
-# Listed spacing misses
+# Spacing misses to the grid, from this run's own check
 $openroad flow/eco_drc.tcl > "$logs/eco_drc.log" 2>&1 || { grep -E "ERROR|Error" "$logs/eco_drc.log"; exit 1; }
-grep -E "FLW-011[6-8]|DRT-0199.*violations" "$logs/eco_drc.log" | tail -4
+grep -E "FLW-01(1[6-9]|2[01])|DRT-0199.*violations" "$logs/eco_drc.log" | tail -6
 exit 0

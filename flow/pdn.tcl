@@ -15,13 +15,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------------------
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
+# M8 and M9 carry power only, so their straps are as wide as the deck
+# allows (2.0 um, rules M8.W.5 and M9.W.5) and one of each net stands every
+# 10.8 um, so that every 16 um bump pad covers a strap of its own net. The
+# SRAMs draw most of the block's current; at 1.6 um every 21.6 um the thin
+# M9 and M8 (0.4 ohm a square) between a bump and the west-edge SRAMs held
+# most of the drop (run grid-1). M7 and below are unchanged, so signal
+# routing sees the same grid.
+#
 #              layer  width  spacing  pitch  offset
 set straps {
                M5     0.120  0.072    5.4    0.300
                M6     0.288  0.096    5.4    0.513
                M7     0.544  0.544    10.8   2.000
-               M8     1.600  1.600    21.6   3.000
-               M9     1.600  1.600    21.6   3.000
+               M8     2.000  1.600    10.8   3.000
+               M9     2.000  1.600    10.8   3.000
 }
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -5,26 +5,38 @@
 # grid is fed at the [power] sources of the sign-off configuration (SOURCES
 # names another TOML file) and draws the workload's power at SS, with the
 # SRAMs at the limits' estimates. Voltages go to $OUT/ir/NET.voltage.csv
-# (IR_DIR names another folder).
+# and segment currents to $OUT/ir/NET.current.csv (IR_DIR names another
+# folder). DB names another database.
+#
+# IDEAL_LAYERS, for the analysis of the drop and not for the verdict,
+# names layers and cut layers that are given no resistance, so that the
+# drop that each one adds can be read off.
 
 source flow/auction_scheduler/setup.tcl
 set extract_dir  $out_dir/extract
 set power_dir    $out_dir/power
 set ir_dir       [expr {[info exists ::env(IR_DIR)] ? $::env(IR_DIR) : "$out_dir/ir"}]
-set database     $out_dir/final.odb
+set database     [expr {[info exists ::env(DB)] ? $::env(DB) : "$out_dir/final.odb"}]
 set activity     [expr {[info exists ::env(ACTIVITY)] ? $::env(ACTIVITY) : "$power_dir/activity/workload.saif"}]
 set sources_file [expr {[info exists ::env(SOURCES)] ? $::env(SOURCES) : "signoff/$design.toml"}]
+set ideal_layers [expr {[info exists ::env(IDEAL_LAYERS)] ? $::env(IDEAL_LAYERS) : ""}]
 set limits_file  signoff/$design.limits.toml
 set scope        activity_top/bench/dut
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
-# Feed point size in um, within the 1.6 um M9 straps
-set feed_size 1.0
-
-# The platform gives M8 and M9 no resistance, which stops the analysis
-# (PSM-0021). Both take the extraction rules' values, in kohm/um, whatever
-# the database holds.
-set layer_resistance {M8 8.4e-3 M9 8.9e-3}
+# Sheet resistance of each layer (ohm a square) and resistance of each cut
+# (ohm). The database holds the flow's timing estimates (layer_rc.tcl),
+# fitted to routed signal nets with their vias' share folded into the
+# wires, which read the supply straps 15 to 94% too resistive on M2 to M7.
+# The grid takes the platform's own values instead (setRC.tcl: its
+# resistance per um times the layer's minimum width, and its cut
+# resistances). The platform gives M8 and M9 none; they take M7's sheet
+# resistance, which is above the extraction rules' (0.336 and 0.356 ohm a
+# square at the 0.04 um minimum width), so that the drop is not read low.
+set sheet_resistance {
+  M1 1.268  M2 0.832  M3 0.654  M4 0.487  M5 0.463  M6 0.380  M7 0.401  M8 0.401  M9 0.401
+  V1 17.2   V2 17.2   V3 17.2   V4 11.8   V5 11.8   V6 8.2    V7 8.2    V8 6.3
+}
 
 proc fail {message} {
   puts "ir drop: FAIL, $message"
@@ -96,11 +108,18 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 read_saif -scope $scope $activity
 
-# Resistance is set after the views, which give the units.
-foreach {layer resistance} $layer_resistance {
-  set_layer_rc -layer $layer -resistance $resistance
-  if {[[[ord::get_db_tech] findLayer $layer] getResistance] <= 0} {
-    fail "$layer has no resistance"
+# Resistance of the grid, whatever the database holds
+set tech [ord::get_db_tech]
+foreach {layer resistance} $sheet_resistance {
+  set tech_layer [$tech findLayer $layer]
+  if {$tech_layer eq "NULL"} {
+    fail "no layer $layer in the technology"
+  }
+  $tech_layer setResistance [expr {$layer in $ideal_layers ? 1e-6 : $resistance}]
+}
+foreach layer $ideal_layers {
+  if {![dict exists $sheet_resistance $layer]} {
+    fail "IDEAL_LAYERS names $layer, which has no resistance here"
   }
 }
 
@@ -131,7 +150,8 @@ foreach inst [$block getInsts] {
   if {![dict exists $macro_mw $master]} {
     fail "no power estimate for macro $master"
   }
-  set_pdnsim_inst_power -inst [$inst getName] -corner ss -power [expr {1e-3 * [dict get $macro_mw $master]}]
+  set mw [dict get $macro_mw $master]
+  set_pdnsim_inst_power -inst [$inst getName] -corner ss -power [expr {1e-3 * $mw}]
 }
 
 # ---------------------------------------------------------------------------
@@ -157,11 +177,13 @@ foreach net {VDD VSS} {
   set vsrc [open $ir_dir/$net.sources.csv w]
   foreach point [dict get $sources $net] {
     lassign $point layer x y
+    # The point feeds a square as wide as its strap.
     set on_strap 0
     foreach strap $straps {
       lassign $strap strap_layer xl yl xh yh
       if {$strap_layer eq $layer && $x >= $xl && $x <= $xh && $y >= $yl && $y <= $yh} {
         set on_strap 1
+        set feed_size [expr {min($xh - $xl, $yh - $yl)}]
         break
       }
     }
@@ -172,9 +194,10 @@ foreach net {VDD VSS} {
   }
   close $vsrc
 
+  set_pdnsim_net_voltage -net $net -voltage $volts
   utl::teeStringBegin
   analyze_power_grid -net $net -corner ss -vsrc $ir_dir/$net.sources.csv \
-    -voltage_file $ir_dir/$net.voltage.csv
+    -voltage_file $ir_dir/$net.voltage.csv -enable_em -em_outfile $ir_dir/$net.current.csv
   set report [utl::teeStringEnd]
 
   foreach {key pattern} {
@@ -200,14 +223,34 @@ foreach net {VDD VSS} {
 
   set worst_mv [expr {1e3 * $result(worst)}]
   set worst_pct [expr {100.0 * $result(worst) / $supply}]
+
+  # Pins over the limit, from the voltage file
+  set file [open $ir_dir/$net.voltage.csv]
+  gets $file
+  set over 0
+  set pins 0
+  while {[gets $file line] >= 0} {
+    set voltage [lindex [split $line ,] end]
+    if {![string is double -strict $voltage]} {
+      fail "$net: unread line of $ir_dir/$net.voltage.csv: $line"
+    }
+    incr pins
+    if {100.0 * abs($voltage - $volts) / $supply > $limit_pct} {
+      incr over
+    }
+  }
+  close $file
+  if {$pins == 0} {
+    fail "$net: no pin voltages in $ir_dir/$net.voltage.csv"
+  }
   set verdict PASS
   if {$worst_pct > $limit_pct} {
     set verdict FAIL
     set failed 1
   }
-  puts [format "%-4s  %-3s  worst drop %6.2f mV (%.2f%% of %.2f V, limit %.0f%%), average %.2f mV, sources %d, %.1f mW drawn" \
+  puts [format "%-4s  %-3s  worst drop %6.2f mV (%.2f%% of %.2f V, limit %.0f%%), average %.2f mV, %d of %d pins over, sources %d, %.1f mW drawn" \
     $verdict $net $worst_mv $worst_pct $supply $limit_pct [expr {1e3 * $result(average)}] \
-    [llength [dict get $sources $net]] $power_mw]
+    $over $pins [llength [dict get $sources $net]] $power_mw]
   lappend summary [format "%s %.2f mV (%.2f%%)" $net $worst_mv $worst_pct]
 }
 

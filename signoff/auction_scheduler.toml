@@ -49,38 +49,58 @@ model = ["sim/fakeram7_256x32.v"]
 
 [power]
 sources.VDD = [
-  ["M9", 115.280, 104.500], ["M9", 115.280, 108.500], ["M9", 115.280, 112.500], ["M9", 115.280, 116.500],
-  ["M9", 115.280, 12.500], ["M9", 115.280, 120.500], ["M9", 115.280, 16.500], ["M9", 115.280, 20.500],
-  ["M9", 115.280, 4.500], ["M9", 115.280, 54.500], ["M9", 115.280, 58.500], ["M9", 115.280, 62.500],
-  ["M9", 115.280, 66.500], ["M9", 115.280, 70.500], ["M9", 115.280, 8.500], ["M9", 158.480, 104.500],
-  ["M9", 158.480, 108.500], ["M9", 158.480, 112.500], ["M9", 158.480, 116.500], ["M9", 158.480, 12.500],
-  ["M9", 158.480, 120.500], ["M9", 158.480, 16.500], ["M9", 158.480, 20.500], ["M9", 158.480, 4.500],
-  ["M9", 158.480, 54.500], ["M9", 158.480, 58.500], ["M9", 158.480, 62.500], ["M9", 158.480, 66.500],
-  ["M9", 158.480, 70.500], ["M9", 158.480, 8.500], ["M9", 7.280, 104.500], ["M9", 7.280, 108.500],
-  ["M9", 7.280, 112.500], ["M9", 7.280, 116.500], ["M9", 7.280, 12.500], ["M9", 7.280, 120.500],
-  ["M9", 7.280, 16.500], ["M9", 7.280, 20.500], ["M9", 7.280, 4.500], ["M9", 7.280, 54.500],
-  ["M9", 7.280, 58.500], ["M9", 7.280, 62.500], ["M9", 7.280, 66.500], ["M9", 7.280, 70.500],
-  ["M9", 7.280, 8.500], ["M9", 72.080, 104.500], ["M9", 72.080, 108.500], ["M9", 72.080, 112.500],
-  ["M9", 72.080, 116.500], ["M9", 72.080, 12.500], ["M9", 72.080, 120.500], ["M9", 72.080, 16.500],
-  ["M9", 72.080, 20.500], ["M9", 72.080, 4.500], ["M9", 72.080, 54.500], ["M9", 72.080, 58.500],
-  ["M9", 72.080, 62.500], ["M9", 72.080, 66.500], ["M9", 72.080, 70.500], ["M9", 72.080, 8.500],
+  ["M9", 104.880, 104.500], ["M9", 104.880, 108.500], ["M9", 104.880, 112.500], ["M9", 104.880, 116.500],
+  ["M9", 104.880, 12.500], ["M9", 104.880, 120.500], ["M9", 104.880, 16.500], ["M9", 104.880, 20.500],
+  ["M9", 104.880, 4.500], ["M9", 104.880, 54.500], ["M9", 104.880, 58.500], ["M9", 104.880, 62.500],
+  ["M9", 104.880, 66.500], ["M9", 104.880, 70.500], ["M9", 104.880, 8.500], ["M9", 115.680, 104.500],
+  ["M9", 115.680, 108.500], ["M9", 115.680, 112.500], ["M9", 115.680, 116.500], ["M9", 115.680, 12.500],
+  ["M9", 115.680, 120.500], ["M9", 115.680, 16.500], ["M9", 115.680, 20.500], ["M9", 115.680, 4.500],
+  ["M9", 115.680, 54.500], ["M9", 115.680, 58.500], ["M9", 115.680, 62.500], ["M9", 115.680, 66.500],
+  ["M9", 115.680, 70.500], ["M9", 115.680, 8.500], ["M9", 158.880, 104.500], ["M9", 158.880, 108.500],
+  ["M9", 158.880, 112.500], ["M9", 158.880, 116.500], ["M9", 158.880, 12.500], ["M9", 158.880, 120.500],
+  ["M9", 158.880, 16.500], ["M9", 158.880, 20.500], ["M9", 158.880, 4.500], ["M9", 158.880, 54.500],
+  ["M9", 158.880, 58.500], ["M9", 158.880, 62.500], ["M9", 158.880, 66.500], ["M9", 158.880, 70.500],
+  ["M9", 158.880, 8.500], ["M9", 169.680, 104.500], ["M9", 169.680, 108.500], ["M9", 169.680, 112.500],
+  ["M9", 169.680, 116.500], ["M9", 169.680, 12.500], ["M9", 169.680, 120.500], ["M9", 169.680, 16.500],
+  ["M9", 169.680, 20.500], ["M9", 169.680, 4.500], ["M9", 169.680, 54.500], ["M9", 169.680, 58.500],
+  ["M9", 169.680, 62.500], ["M9", 169.680, 66.500], ["M9", 169.680, 70.500], ["M9", 169.680, 8.500],
+  ["M9", 18.480, 104.500], ["M9", 18.480, 108.500], ["M9", 18.480, 112.500], ["M9", 18.480, 116.500],
+  ["M9", 18.480, 12.500], ["M9", 18.480, 120.500], ["M9", 18.480, 16.500], ["M9", 18.480, 20.500],
+  ["M9", 18.480, 4.500], ["M9", 18.480, 54.500], ["M9", 18.480, 58.500], ["M9", 18.480, 62.500],
+  ["M9", 18.480, 66.500], ["M9", 18.480, 70.500], ["M9", 18.480, 8.500], ["M9", 61.680, 104.500],
+  ["M9", 61.680, 108.500], ["M9", 61.680, 112.500], ["M9", 61.680, 116.500], ["M9", 61.680, 12.500],
+  ["M9", 61.680, 120.500], ["M9", 61.680, 16.500], ["M9", 61.680, 20.500], ["M9", 61.680, 4.500],
+  ["M9", 61.680, 54.500], ["M9", 61.680, 58.500], ["M9", 61.680, 62.500], ["M9", 61.680, 66.500],
+  ["M9", 61.680, 70.500], ["M9", 61.680, 8.500], ["M9", 7.680, 104.500], ["M9", 7.680, 108.500],
+  ["M9", 7.680, 112.500], ["M9", 7.680, 116.500], ["M9", 7.680, 12.500], ["M9", 7.680, 120.500],
+  ["M9", 7.680, 16.500], ["M9", 7.680, 20.500], ["M9", 7.680, 4.500], ["M9", 7.680, 54.500],
+  ["M9", 7.680, 58.500], ["M9", 7.680, 62.500], ["M9", 7.680, 66.500], ["M9", 7.680, 70.500],
+  ["M9", 7.680, 8.500],
 ]
 sources.VSS = [
   ["M9", 133.680, 104.500], ["M9", 133.680, 108.500], ["M9", 133.680, 112.500], ["M9", 133.680, 116.500],
   ["M9", 133.680, 12.500], ["M9", 133.680, 120.500], ["M9", 133.680, 16.500], ["M9", 133.680, 20.500],
   ["M9", 133.680, 4.500], ["M9", 133.680, 54.500], ["M9", 133.680, 58.500], ["M9", 133.680, 62.500],
-  ["M9", 133.680, 66.500], ["M9", 133.680, 70.500], ["M9", 133.680, 8.500], ["M9", 176.880, 104.500],
-  ["M9", 176.880, 108.500], ["M9", 176.880, 112.500], ["M9", 176.880, 116.500], ["M9", 176.880, 12.500],
-  ["M9", 176.880, 120.500], ["M9", 176.880, 16.500], ["M9", 176.880, 20.500], ["M9", 176.880, 4.500],
-  ["M9", 176.880, 54.500], ["M9", 176.880, 58.500], ["M9", 176.880, 62.500], ["M9", 176.880, 66.500],
-  ["M9", 176.880, 70.500], ["M9", 176.880, 8.500], ["M9", 47.280, 104.500], ["M9", 47.280, 108.500],
-  ["M9", 47.280, 112.500], ["M9", 47.280, 116.500], ["M9", 47.280, 12.500], ["M9", 47.280, 120.500],
-  ["M9", 47.280, 16.500], ["M9", 47.280, 20.500], ["M9", 47.280, 4.500], ["M9", 47.280, 54.500],
-  ["M9", 47.280, 58.500], ["M9", 47.280, 62.500], ["M9", 47.280, 66.500], ["M9", 47.280, 70.500],
-  ["M9", 47.280, 8.500], ["M9", 90.480, 104.500], ["M9", 90.480, 108.500], ["M9", 90.480, 112.500],
-  ["M9", 90.480, 116.500], ["M9", 90.480, 12.500], ["M9", 90.480, 120.500], ["M9", 90.480, 16.500],
-  ["M9", 90.480, 20.500], ["M9", 90.480, 4.500], ["M9", 90.480, 54.500], ["M9", 90.480, 58.500],
-  ["M9", 90.480, 62.500], ["M9", 90.480, 66.500], ["M9", 90.480, 70.500], ["M9", 90.480, 8.500],
+  ["M9", 133.680, 66.500], ["M9", 133.680, 70.500], ["M9", 133.680, 8.500], ["M9", 144.480, 104.500],
+  ["M9", 144.480, 108.500], ["M9", 144.480, 112.500], ["M9", 144.480, 116.500], ["M9", 144.480, 12.500],
+  ["M9", 144.480, 120.500], ["M9", 144.480, 16.500], ["M9", 144.480, 20.500], ["M9", 144.480, 4.500],
+  ["M9", 144.480, 54.500], ["M9", 144.480, 58.500], ["M9", 144.480, 62.500], ["M9", 144.480, 66.500],
+  ["M9", 144.480, 70.500], ["M9", 144.480, 8.500], ["M9", 176.880, 104.500], ["M9", 176.880, 108.500],
+  ["M9", 176.880, 112.500], ["M9", 176.880, 116.500], ["M9", 176.880, 12.500], ["M9", 176.880, 120.500],
+  ["M9", 176.880, 16.500], ["M9", 176.880, 20.500], ["M9", 176.880, 4.500], ["M9", 176.880, 54.500],
+  ["M9", 176.880, 58.500], ["M9", 176.880, 62.500], ["M9", 176.880, 66.500], ["M9", 176.880, 70.500],
+  ["M9", 176.880, 8.500], ["M9", 36.480, 104.500], ["M9", 36.480, 108.500], ["M9", 36.480, 112.500],
+  ["M9", 36.480, 116.500], ["M9", 36.480, 12.500], ["M9", 36.480, 120.500], ["M9", 36.480, 16.500],
+  ["M9", 36.480, 20.500], ["M9", 36.480, 4.500], ["M9", 36.480, 54.500], ["M9", 36.480, 58.500],
+  ["M9", 36.480, 62.500], ["M9", 36.480, 66.500], ["M9", 36.480, 70.500], ["M9", 36.480, 8.500],
+  ["M9", 79.680, 104.500], ["M9", 79.680, 108.500], ["M9", 79.680, 112.500], ["M9", 79.680, 116.500],
+  ["M9", 79.680, 12.500], ["M9", 79.680, 120.500], ["M9", 79.680, 16.500], ["M9", 79.680, 20.500],
+  ["M9", 79.680, 4.500], ["M9", 79.680, 54.500], ["M9", 79.680, 58.500], ["M9", 79.680, 62.500],
+  ["M9", 79.680, 66.500], ["M9", 79.680, 70.500], ["M9", 79.680, 8.500], ["M9", 90.480, 104.500],
+  ["M9", 90.480, 108.500], ["M9", 90.480, 112.500], ["M9", 90.480, 116.500], ["M9", 90.480, 12.500],
+  ["M9", 90.480, 120.500], ["M9", 90.480, 16.500], ["M9", 90.480, 20.500], ["M9", 90.480, 4.500],
+  ["M9", 90.480, 54.500], ["M9", 90.480, 58.500], ["M9", 90.480, 62.500], ["M9", 90.480, 66.500],
+  ["M9", 90.480, 70.500], ["M9", 90.480, 8.500],
 ]
 
 # ---------------------------------------------------------------------------

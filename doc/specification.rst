@@ -466,9 +466,34 @@ free north-east corner.
 9 Power
 =======
 
-Rails run on M1 and M2 and straps on M5 and M6. A mesh on M8 and M9 carries
-power only, and the block's supply pins are on M9. The macros' M4 supply
-stripes are strapped from M5 over each macro. Signals route on M1 to M7.
+Rails run on M1 and M2 and straps on M5, M6 and M7. A mesh on M8 and M9
+carries power only, and the block's supply pins are on M9. The macros' M4
+supply stripes are strapped from M5 over each macro. Signals route on M1 to
+M7. The grid as built (``flow/pdn.tcl``) is as follows; each row gives one
+strap of each net, VDD and VSS side by side.
+
+.. table:: Supply grid
+
+   ======= ======== ========== ========== =====================================
+   Layer   Width um Spacing um Pitch um   Reason
+   ======= ======== ========== ========== =====================================
+   M1, M2  0.018    rails      0.54       cell rails, joined by V1 arrays
+   M5      0.120    0.072      5.4        taps the rails by via stacks and the
+                                          SRAMs' M4 stripes
+   M6      0.288    0.096      5.4        spreads the current across the rows
+   M7      0.544    0.544      10.8       joins M6 to the mesh; about 10% of
+                                          the top signal layer
+   M8      2.000    1.600      10.8       power only: the deck's maximum width
+   M9      2.000    1.600      10.8       power only, supply pins; every 16 um
+                                          bump pad covers a strap of its net
+   ======= ======== ========== ========== =====================================
+
+The SRAMs draw most of the block's current, and the west-edge ones stand
+furthest from a VSS bump. With M8 and M9 at 1.6 um every 21.6 um (release
+1.1), the thin upper mesh (0.4 ohm a square) carried most of the drop from
+a bump to those SRAMs, and VSS read 2.997% at TT. At 2.0 um every 10.8 um
+it reads 1.147% on the same layout (run grid-1), with the routing grid of
+M1 to M7 unchanged.
 
 The static drop must stay within 3% per rail, which is 18.9 mV at 0.63 V.
 It is computed with feed points on the M9 straps at the chip's bump pitch,
@@ -501,14 +526,21 @@ The macro area comes from the LEF sizes, 16.72 x 42.0 um for the 256x64 and
    =================== =================== ===========================
    macro area          7,373.5 um2         7,373.5 um2
    cells               48,000              42,282 synthesized
-   cell area           5,760 um2           5,330 um2
+   cell area           5,760 um2           5,329.6 um2
    core area           23,453 um2          22,938 um2
-   outline W x H       188 x 125 um        185.49 x 123.66 um
-   utilization         55.9%               56.0% before taps
+   outline W x H       188 x 125 um        185.49 x 123.66 um (core)
+   utilization         55.9%               55.4% before taps
    =================== =================== ===========================
 
 The plan's cell area uses an average of 0.12 um2 a cell and is not
-measured. At 188 by 125 um, cells take about 36% of the 16,126 um2 left
+measured. The freeze column comes from the synthesis report of commit
+db96727 (``make synth``: 42,282 cells, chip area 12,703.1 um2 with the
+macros, so 5,329.6 um2 of cells) and from the core of the frozen outline,
+185.49 by 123.66 um (22,938 um2) inside a die of 187.65 by 125.82 um
+(23,610 um2, the outline goal of the limits). Macros and cells fill
+12,703.1 / 22,938 = 55.4% of the core before taps; with the taps the
+floorplan stage reports 56% (12,949 um2 of design area in the build of
+release 1.2's commit). At 188 by 125 um, cells take about 36% of the 16,126 um2 left
 beside the macros. Each band is 42.0 um high, the macro height. With the
 2.16 um halo on each band's inner edge, the plan's middle band is
 125 - 2 x 44.16 = 36.7 um high and 188 um wide, about 6,900 um2. In the

@@ -3,8 +3,14 @@
 # ---------------------------------------------------------------------------
 # Run in openroad from the project's root, after scripts/power.tcl. The
 # grid is fed at the [power] sources of the sign-off configuration (SOURCES
-# names another TOML file) and draws the workload's power at SS, with the
-# SRAMs at the limits' estimates. Voltages go to $OUT/ir/NET.voltage.csv
+# names another TOML file) and draws the workload's power at SS. Each SRAM
+# draws its Liberty figure and the limits' estimate on top: the analysis
+# adds the power set for an instance to the timer's own figure for it, as
+# the sign-off command's drop analysis adds the estimate to the Liberty
+# power. Its report counts the set figure alone, so the power drawn is
+# printed with the SRAMs' Liberty figure added (run grid-1 found both: the
+# drop with the estimates set near zero, and pin voltages 1.10 times the
+# sign-off command's everywhere, the ratio of the two currents). Voltages go to $OUT/ir/NET.voltage.csv
 # and segment currents to $OUT/ir/NET.current.csv (IR_DIR names another
 # folder). DB names another database.
 #
@@ -85,10 +91,13 @@ foreach line [split [read $file] \n] {
   if {[regexp {^SS total (\S+)$} $line -> value]} {
     set power_ss_mw $value
   }
+  if {[regexp {^SS sram_liberty (\S+)$} $line -> value]} {
+    set sram_liberty_mw $value
+  }
 }
 close $file
-if {![info exists power_ss_mw]} {
-  fail "no SS total in $power_dir/power.txt"
+if {![info exists power_ss_mw] || ![info exists sram_liberty_mw]} {
+  fail "no SS total or SS sram_liberty in $power_dir/power.txt"
 }
 
 # ---------------------------------------------------------------------------
@@ -250,7 +259,7 @@ foreach net {VDD VSS} {
   }
   puts [format "%-4s  %-3s  worst drop %6.2f mV (%.2f%% of %.2f V, limit %.0f%%), average %.2f mV, %d of %d pins over, sources %d, %.1f mW drawn" \
     $verdict $net $worst_mv $worst_pct $supply $limit_pct [expr {1e3 * $result(average)}] \
-    $over $pins [llength [dict get $sources $net]] $power_mw]
+    $over $pins [llength [dict get $sources $net]] [expr {$power_mw + $sram_liberty_mw}]]
   lappend summary [format "%s %.2f mV (%.2f%%)" $net $worst_mv $worst_pct]
 }
 

@@ -197,8 +197,8 @@ file mkdir $power_dir
 set file [open $power_dir/power.txt w]
 puts $file "# written by scripts/power.tcl: corner group mW"
 foreach corner [dict keys $corners] {
-  foreach key {registers clock logic sram sum} {
-    puts $file "[string toupper $corner] [string map {sum total} $key] $mw($corner,$key)"
+  foreach key {registers clock logic sram sum liberty_macro} {
+    puts $file "[string toupper $corner] [string map {sum total liberty_macro sram_liberty} $key] $mw($corner,$key)"
   }
 }
 close $file

@@ -164,21 +164,18 @@ chip.
 9 Power
 =======
 
-The supply pins are the M9 straps (1.6 um wide, one strap of each net every
-21.6 um). M8 and M9 carry power only, and signals route on M1 to M7. The
-static drop is held within 3% per rail (18.9 mV at 0.63 V). It is computed
-with feed points on the M9 straps at an assumed bump pitch of 50 um for
-each rail, VDD and VSS bumps alternating every 25 um along a row, each bump
-on a 16 um pad that feeds the strap of its net under it. This feed is an
-assumption of the block that the chip must keep. The VSS drop is close to its limit at the west-edge SRAMs, whose nearest VSS bump is 38 um away, so a chip that shifts the bumps must run the drop again. With one point a bump in
-place of a pad, the drop of run route-1 read 4.5% on VDD and 5.0% on VSS,
-so the pad's width counts. The 3% is the block's share, and the chip's own
-drop from the bumps adds to it.
+The supply pins are the M9 straps: 2.0 um wide, one strap of each net every
+10.8 um, VDD and VSS 1.6 um apart. M8 and M9 carry power only, and signals
+route on M1 to M7 (specification, section 9, gives the whole grid). The
+drop is computed with feed points on the M9 straps at an assumed bump
+pitch of 50 um for each rail, VDD and VSS bumps alternating every 25 um
+along a row, each bump on a 16 um pad that feeds every strap of its net
+under it at points 4 um apart. This feed is an assumption of the block
+that the chip must keep; with the straps every 10.8 um each pad covers one
+or two straps of its net. The 3% is the block's share of the drop, and the
+chip's own drop from the bumps adds to it.
 
-The SRAM views carry no usable power, so the analysis uses the estimates
-below.
-
-.. table:: SRAM power (estimates)
+.. table:: SRAM power (estimates of the requirements)
 
    ===================== ======= ============ =========
    Macro                 Count   Each         Total
@@ -188,30 +185,58 @@ below.
    all SRAMs             11                   19.0 mW
    ===================== ======= ============ =========
 
-The drop analysis places each SRAM's power at its own supply pins. The
-block's power and drop are as follows.
+Both drop analyses draw each SRAM's Liberty power (2.3 mW for a 256x64 at
+800 MHz, mostly its clock pin's energy) with the estimate on top, at the
+SRAM's own supply pins, and the cells' power from the testbench's workload.
 
-.. table:: Power and drop
+The grid above is that of the flow from commit 3c334e3 on. Release 1.1,
+the block signed off so far, has M8 and M9 straps of 1.6 um every 21.6 um.
+Each figure below names its run; run grid-1 put both grids on one routed
+preview of release 1.1's netlist and placement, whose sign-off figures on
+the old grid equal release 1.1's to the last digit. The 1.2 grid has not
+been through a complete release run yet.
 
-   ===================== ================================================
-   Figure                Value
-   ===================== ================================================
-   power at TT           52.3 mW (sign-off on route-3, workload, its own
-                         SRAM figures added to the estimates)
-   power at SS and TT    25.8 and 26.4 mW (project check on route-2's
-                         layout, SRAM estimates in place of the Liberty
-                         figures)
-   drop VDD              12.3 mV, 1.76% (sign-off, route-3)
-   drop VSS              21.0 mV, 2.997% (sign-off, route-3), at the
-                         west-edge SRAMs
-   drop at SS            2.48% VDD, 3.76% VSS (project PSM check on
-                         route-2's layout)
-   ===================== ================================================
+.. table:: Static drop per corner and rail (limit 3%)
 
-The project's drop check at SS exceeds 3% on VSS at the west-edge index
-SRAMs, where 559 nodes lie over the limit. The limit is judged at TT by the
-sign-off command; a chip that runs its drop at SS must expect the VSS
-figure above.
+   ============= ====== ===================== ===================== ==============================
+   Grid          Corner VDD                   VSS                   Run and check
+   ============= ====== ===================== ===================== ==============================
+   release 1.1   TT     12.31 mV, 1.758%      20.98 mV, 2.997%      release-1.1, sign-off
+   release 1.1   SS     13.5 mV, 2.14%        23.1 mV, 3.67%        grid-1 (base), project check;
+                                                                    763 pins over 3% on VSS
+   1.2           TT     6.32 mV, 0.903%       8.03 mV, 1.147%       grid-1 (V1), sign-off
+   1.2           SS     6.95 mV, 1.10%        8.86 mV, 1.41%        grid-1 (V1), project check;
+                                                                    no pin over 3%
+   ============= ====== ===================== ===================== ==============================
+
+TT is 0.7 V and 25 C, the sign-off command's corner for power and drop, at
+52.3 mW; SS is 0.63 V and 100 C, the project's check (``make check-ir``),
+at the workload's power at SS with the SRAMs as above (52.0 mW). 3% is
+21.0 mV at TT and 18.9 mV at SS. On release 1.1's grid the VSS drop at SS
+is over the limit at the west-edge index SRAMs, and at TT it is within it
+by 0.02 mV; the 1.2 grid holds 3% at both corners with more than half of
+it to spare. Release 1.1's SS figure replaces the 3.76% given before, which
+took the flow's timing resistances for the straps (run grid-1, section 3).
+
+The block's power from the workload at TT is 52.3 mW by the sign-off
+command (run release-1.1, and 52.34 mW on both grids in run grid-1), of which 44.3 mW is the SRAMs' (their Liberty
+figure, 25.3 mW, and the estimates, 19.0 mW) and 8.0 mW the cells'. The
+project's power check prints 26.9 mW at TT and 26.8 mW at SS: the same
+cells within 1.1%, and the SRAMs at the estimates alone, with the Liberty
+figure listed beside it. By group, on one layout and one workload (run
+grid-1): clock network 2.53 mW (tree buffers 2.04, balance pads 0.39,
+clock gates 0.06), registers 2.18 mW, logic 3.30 mW, SRAMs 25.3 + 19.0 mW.
+The cells leak 0.17 mW at TT and 1.32 mW at SS 100 C; the SRAM views give
+leakage only at TT (0.13 mW each).
+
+The chip should budget the sign-off figure, 52.3 mW a copy at TT, which is
+also the power at which the drop is signed off. It counts each SRAM's
+Liberty power and the requirements' estimate, and so holds if the estimate
+is read as the SRAMs' whole power (then 27 mW a copy) or as an addition to
+the views' own figure. The SRAMs set the block's power: the clock tree,
+pads included, is 4.8% of it and the SLVT cells' leakage 0.2% at TT, so a
+tree of LVT cells without pads could save at most about 0.5 mW (1%);
+release 1.2 makes no such change.
 
 10 Memories
 ===========

@@ -180,3 +180,42 @@ VDD, base grid: 1.758%.
 .. image:: 2026-12-24-grid-1-VDD-after.png
 
 VDD, V1: 0.903%.
+
+7 Power by group
+================
+
+Both power analyses ran on the V1 preview layout with the same workload
+(the project's check on its own Verilator run of the testbench's workload,
+the sign-off command on its own run of the same test; 100% of pins
+annotated in the project's check). Figures in mW at TT unless named.
+
+.. table:: Block power by group, V1 preview layout
+
+   ============================= ============== =================
+   Group                         sign-off       project's check
+   ============================= ============== =================
+   clock network                 2.531          2.530
+   sequential (registers)        2.176          2.156
+   combinational (logic)         3.296          3.232
+   cells                         8.003          7.918
+   SRAMs, Liberty figure         25.338         25.177
+   SRAMs, estimates              19.000         19.000
+   total                         52.342         26.918 (printed)
+   internal, switching, leakage  28.259, 3.496, --
+                                 1.586
+   leakage of the cells          0.168          0.168 (1.323 at SS
+                                                100 C)
+   ============================= ============== =================
+
+The sign-off command's internal, switching and leakage figures add up to
+its total without the estimates (33.34 mW); 1.418 mW of its leakage is the
+SRAMs' Liberty figure. The cells agree within 1.1%. The two totals part on
+the SRAMs alone: the sign-off command counts the Liberty figure and adds
+the estimate (44.3 mW), the project's check prints the estimate alone in
+its total (19.0 mW) and lists the Liberty figure beside it. As found in
+section 3, the project's drop check draws both as well.
+
+From the sign-off command's ``power/instances.tsv`` at TT: the clock tree's
+1,625 buffers draw 2.044 mW, the 502 balance pads (BUFx2, SLVT) 0.389 mW
+and the 100 clock gates 0.056 mW; the 5,623 SLVT cells (tree, pads, fill of
+their implant and repair cells) leak 0.107 mW of the cells' 0.168 mW.

@@ -32,6 +32,9 @@ count of sign-off's drc and routing checks.
    route-3 e8219c1    GDS       +45.8  0     +4.6   0        1       14,528      2026-12-23-route-3.rst
    eco-2   69b5b39    ECO       --     --    --     --       0       --          2026-12-23-eco-2.rst
    release e0c1359    GDS       +45.8  0     +4.6   0        0       14,528      2026-12-23-release-1.1.rst
+   grid-1  152853a    preview   --     --    --     --       --      --          2026-12-24-grid-1.rst
+   release 3c334e3    route     --     --    --     0        open    14,528      2026-12-24-release-1.2.rst
+   -1.2
    ======= ========== ========= ====== ===== ====== ======== ======= =========== =========================
 
 2 Function runs

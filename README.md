@@ -14,17 +14,23 @@ the 256x128 shape being withdrawn). The chip carries eight copies.
 
 ![Routed block, run route-3](runs/2026-12-23-route-3.png)
 
-**Release 1.1 is signed off.** It is commit e0c1359: `make signoff
-SIGNOFF_FLAGS=--record` in a fresh worktree (run release-1.1) gave
-SIGNOFF PASS with 28 checks passed, lock included, and nothing pending,
-and the project's own checks passed (the record lists each). Its figures
-were written to `runs/signoff.csv` by that run and committed after it, so
-the record check of a later `make signoff` compares with them. Its layout
-is byte-identical to that of runs route-3 and eco-2, whose figures and
-picture are used below. Release 1.0 (commit f721894, run route-2) was not
-signed off: its clock-pin slew and clock skew missed. Since then the clock
-trees are SLVT and balanced by pads (run cts-2), and the ECO stage routes
-one net clear of a supply via stack (run eco-2).
+**Release 1.1 is signed off; release 1.2 is not yet.** Release 1.1 is
+commit e0c1359: `make signoff SIGNOFF_FLAGS=--record` in a fresh worktree
+(run release-1.1) gave SIGNOFF PASS with 28 checks passed, lock included,
+and nothing pending, and the project's own checks passed (the record lists
+each). Its figures are in `runs/signoff.csv`, so the record check of a later
+`make signoff` compares with them. Its layout is byte-identical to that of
+runs route-3 and eco-2, whose figures and picture are used below.
+
+Since then (commits 3c334e3 and later) the M8 and M9 mesh has straps of
+2.0 um every 10.8 um for each net, which takes the sign-off drop on a
+routed preview from 2.997% to 1.147% (run grid-1); the project's drop check
+uses the kit's sheet resistances and runs in `make signoff` with the power
+checks; and the ECO stage finds the nets too close to the grid with the
+router's own checker instead of a list of net names. The clean release run
+of commit 3c334e3 (run release-1.2) had not finished when these figures
+were written: its detailed routing held at 3 shorts (M2 and M3) from its
+21st pass on, and it is recorded as an open attempt.
 
 ## RTL freeze
 
@@ -37,7 +43,9 @@ commit 2792d1c, 42,184 synthesized cells). The die outline is fixed at
 ## Targets and results
 
 Figures come from run release-1.1 (commit e0c1359), whose layout and
-figures equal those of run route-3, unless a row names another run. Timing is
+figures equal those of run route-3, unless a row names another run; run
+grid-1 is a routed preview of commit 152853a with the grids of both
+releases. Timing is
 `signoff`'s, on the routed layout with extracted parasitics, 5% OCV and 10%
 on the SRAMs' typical-only views, so paths through the SRAMs are estimates.
 
@@ -51,7 +59,8 @@ on the SRAMs' typical-only views, so paths through the SRAMs are estimates.
 | outline 1.5:1 at 56% | 185.49 x 123.66 um core, 56% at the floorplan, 63% routed | release-1.1 | met |
 | signals on M1 to M7, M8 and M9 power only | router and DRC: 0 violations after the ECO (1 M4 miss on route-3); LVS passes | release-1.1 | met |
 | SLVT at most 32% of cells | 6.5% | release-1.1 | met |
-| static IR drop within 3% per rail | 1.76% VDD, 2.997% VSS (bumps at 50 um, 16 um pads assumed) | release-1.1 | met, with almost no margin on VSS |
+| static IR drop within 3% per rail | 1.76% VDD, 2.997% VSS at TT (bumps at 50 um, 16 um pads assumed); the project's check at SS reads 3.67% on VSS on this layout | release-1.1, grid-1 | met at TT by sign-off, with almost no margin; missed at SS |
+| static drop at most 2.7% (sign-off, TT) and 3% at SS (own check) on the 1.2 grid | 0.903% VDD, 1.147% VSS at TT; 1.10% and 1.41% at SS, no pin over 3% | grid-1 (preview) | met on a preview; not yet on a release run |
 | clock-pin slew at most 60 ps | 37.8 ps at TT, 0 pins over | release-1.1 | met |
 | clk skew 75 ps, insertion 400 ps (project) | 64.2 ps and 382.5 ps at SS; 45.5 ps at FF | release-1.1 | met |
 | one book event every 3 cycles | 3.000 | bench, test=workload | met |
@@ -59,10 +68,12 @@ on the SRAMs' typical-only views, so paths through the SRAMs are estimates.
 | decision latency at most 7 cycles | 6 | bench, all runs | met |
 | about 48,000 cells | 42,184 synthesized, 50,299 placed with 502 clock pads (taps aside) | release-1.1 | met |
 
-Power from the workload is 52.3 mW at TT (`signoff`, with its SRAM figures
-added to the estimates). The project's own check, run on route-2's layout,
-gives 25.8 mW at SS and 26.4 mW at TT with the SRAM estimates of 19.0 mW in
-place of the Liberty figures.
+Power from the workload is 52.3 mW at TT (`signoff`, release-1.1): 44.3 mW
+of SRAMs (their Liberty figure, 25.3 mW, and the estimates, 19.0 mW) and
+8.0 mW of cells. The project's power check agrees on the cells within 1.1%
+and prints the SRAMs at the estimates alone (26.9 mW at TT); the chip should
+budget the sign-off figure (integration notes, section 9; by group in run
+grid-1).
 
 ## Closed and open
 
@@ -77,12 +88,17 @@ views, which `make signoff` builds and reads back.
 
 Open and known weaknesses:
 
-- the VSS drop is 2.997% against 3% at TT, so any change of the bumps or
-  the SRAM power estimates needs the drop run again. The project's own
-  drop check at SS reads 3.76% on VSS on route-2's layout; the limit is
-  judged by `signoff`, and the SS figure is given as a warning.
-- the ECO's list of nets to route clear of via stacks names the flow's own
-  net names, which hold only for this netlist and placement.
+- release 1.2 is not declared. Its clean run (release-1.2, commit 3c334e3)
+  held at 3 shorts in detailed routing; the new grid's figures come from a
+  routed preview (grid-1), not from a release layout.
+- on release 1.1's grid the VSS drop is 2.997% against 3% at TT, and the
+  project's check reads 3.67% (23.1 mV) at SS on the same layout.
+- the cause of route-3's M4 miss (a signal wire 1 nm too close to a VSS
+  via-stack landing pad, passed by the router while routing) is not found.
+  The ECO stage now reads such misses from the router's checker run on the
+  whole routed database in the same run, and routes those nets again.
+- no power was recovered: the clock tree with its pads is 4.8% of the
+  block's power and the SLVT cells' leakage 0.2% at TT (run grid-1).
 - the ECO round runs only on request (`ECO_ROUND=1`): on route-1 it timed
   its new cells on wire-load estimates and made setup worse (run eco-1).
 - a balance of the clock tree on global-routing estimates did not converge
@@ -105,7 +121,8 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 | `bash .ci/run` | the CI: lock, design, bench, coverage and mutants, the flow through placement, the early sign-off, the floorplan and chain checks, the size check |
 | `make finish` | synthesis to GDS into `build/auction_scheduler/` (about 2 hours at 8 threads) |
 | `make views` | hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC) into `build/auction_scheduler/views/` |
-| `make check-annotation check-power check-ir` | the project's own parasitic, workload power and drop checks; each has a `-fails` twin |
+| `make check-annotation check-power check-ir` | the project's own parasitic, workload power and drop checks (part of `make signoff`); each has a `-fails` twin |
+| `scripts/drop_map.py` | a picture of the drop from a pin voltage file of either drop analysis |
 | `make signoff` | everything to GDS, then `signoff run` and, beside it, the project's checks and the views; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make check-floorplan check-vt check-skew-final check-scan check-four-state` | single project checks; each has a `-fails` twin on a bad copy |
 | `make model` | the Murphi models |

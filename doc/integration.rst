@@ -85,17 +85,17 @@ budgets by interface and mode are as follows.
 
 .. table:: Port budgets
 
-   ======================= ====== ====== ============ =========================
-   Ports                   Clock  Mode   Period       Budget outside the block
-   ======================= ====== ====== ============ =========================
-   ``book_*``              clk    func   1,250 ps     500 ps
-   ``gw_*``, ``pub_*``     clk    func   1,250 ps     650 ps
-   ``tbase_*``             clk    func   1,250 ps     625 ps
-   ``ahb_*``               hclk   func   2,500 ps     1,000 ps
-   ``scan_in``, ``scan_out`` clk  func   1,250 ps     500 ps (chain 7: 1,000 ps on hclk)
-   every port              both   shift  10 ns        4 ns
-   ``rst_n``               --     both   --           1,250 ps maximum delay
-   ======================= ====== ====== ============ =========================
+   ========================= ====== ====== ============ =========================
+   Ports                     Clock  Mode   Period       Budget outside the block
+   ========================= ====== ====== ============ =========================
+   ``book_*``                clk    func   1,250 ps     500 ps
+   ``gw_*``, ``pub_*``       clk    func   1,250 ps     650 ps
+   ``tbase_*``               clk    func   1,250 ps     625 ps
+   ``ahb_*``                 hclk   func   2,500 ps     1,000 ps
+   ``scan_in``, ``scan_out`` clk    func   1,250 ps     500 ps (chain 7: 1,000 ps on hclk)
+   every port                both   shift  10 ns        4 ns
+   ``rst_n``                 --     both   --           1,250 ps maximum delay
+   ========================= ====== ====== ============ =========================
 
 Two arcs are combinational: ``ahb_hresetn`` drives ``ahb_hreadyout`` high
 and ``ahb_hresp`` low in the cycle that it falls (97 ps and 174 ps at SS in

@@ -2,9 +2,9 @@
 .. 2026-12-24-grid-1.rst: where the static drop arises, and the new mesh
 .. ==========================================================================
 
-=============================================
+===============================================
 Run grid-1: static drop by layer, mesh variants
-=============================================
+===============================================
 
 1 Runs
 ======

@@ -2,9 +2,9 @@
 .. 2026-12-24-release-1.2.rst: first release run of commit 3c334e3
 .. ==========================================================================
 
-=============================================
+=====================================================
 Run release-1.2: clean build of commit 3c334e3 (open)
-=============================================
+=====================================================
 
 1 Run
 =====
@@ -48,25 +48,25 @@ grid), so the new mesh left signal routing as it was.
 
 Detailed routing went from 26,165 violations after its first pass to 60
 at its 11th and 3 at its 21st, and held at 3 shorts (two on M2, one on
-M3) through its 49th pass, the last one seen when this record was written
-at 05:40, two hours and eleven minutes into the stage. Route-3, on the
-same placement with the old mesh, reached none at its 27th pass. The
-router's full passes take six to ten minutes each from the 41st on, and
-the stage stops at the 64th.
+M3) through its 48th pass. Route-3, on a placement of the same netlist
+with the old mesh, reached none at its 27th pass. From the 41st pass on
+the router's full passes took six to ten minutes each, and the 49th had
+taken 18 minutes to reach 70%. The run was stopped at 05:55:45, 2 hours
+26 minutes into the stage, as not converging: at that rate the stage's
+last pass (the 64th) and the sign-off that follows could not end within
+the session. No routed database was written.
 
 The shorts lie on M2 and M3, below the layers that the new mesh changed
-(M8 and M9, and the V7 and V8 cuts between M7 and M9). Which nets they
-join was not known at the time of writing: the router names them only in
-its report at the end of the stage, and the ECO stage's own check lists
-every marker with its nets (``reports/eco_check_drc.rpt``). The ECO stage
-routes again a net that one of them joins to a supply net; a short between
-two signal nets it leaves to sign-off, whose routing check then fails.
+(M8 and M9, and the V7 and V8 cuts between M7 and M9); the placement and
+tree also differ slightly from route-3's (50,296 cells against 50,299,
+setup after the tree +20.8 ps against +22.0 ps), so the new mesh is not
+shown to be their cause. Their nets were not known when the run was
+stopped: the router names them only in its report at the end of the
+stage.
 
 3 Status
 ========
 
-Open. The run had not reached the ECO stage, the sign-off command or the
-project's checks when this record was written, so release 1.2 is not
-declared, and no figure of this run stands in the README or the
-integration notes. The next attempt starts from what the end of this
-stage shows: the nets and places of the three shorts.
+Open: release 1.2 is not declared, and no figure of this run stands in the
+README or the integration notes. The next attempt starts from the nets and
+places of the three shorts.

@@ -18,24 +18,24 @@ count of sign-off's drc and routing checks.
 
 .. table:: Runs
 
-   ======= ========== ========= ====== ===== ====== ======== ======= =========== =========================
-   Run     Commit     Stage     WNS    TNS   Hold   Overflow DRC     Area um2    Record
-   ======= ========== ========= ====== ===== ====== ======== ======= =========== =========================
-   place-1 before     placement +10.7  0     +5.0   not run  not run 12,101 synth 2026-12-22-place-1.rst
+   ======= ========== ========= ====== ===== ====== ======== ======= ============ =========================
+   Run     Commit     Stage     WNS    TNS   Hold   Overflow DRC     Area um2     Record
+   ======= ========== ========= ====== ===== ====== ======== ======= ============ =========================
+   place-1 before     placement +10.7  0     +5.0   not run  not run 12,101 synth  2026-12-22-place-1.rst
            aeb2bb6                                                   
-   place-2 0e722b8    placement +14.4  0     +5.0   not run  not run 13,655       2026-12-22-place-2.rst
-   route-1 6d9240e    GDS       -87.3  -5680 -21.2  0        0       14,215      2026-12-23-route-1.rst
-   eco-1   95c0346    ECO       -105.1 -1894 -4.9   --       0       --          2026-12-23-eco-1.rst
-   cts-1   95c0346    tree      +17.3  0     -7.4   not run  not run 14,504      2026-12-23-cts-1.rst
-   route-2 f721894    GDS       +5.8   0     +4.0   0        0       14,579      2026-12-23-route-2.rst
-   cts-2   f51c0b8    grt       +30.2  0     +10.0  0        not run 14,528      2026-12-23-cts-2.rst
-   route-3 e8219c1    GDS       +45.8  0     +4.6   0        1       14,528      2026-12-23-route-3.rst
-   eco-2   69b5b39    ECO       --     --    --     --       0       --          2026-12-23-eco-2.rst
-   release e0c1359    GDS       +45.8  0     +4.6   0        0       14,528      2026-12-23-release-1.1.rst
-   grid-1  152853a    preview   --     --    --     --       --      --          2026-12-24-grid-1.rst
-   release 3c334e3    route     --     --    --     0        open    14,528      2026-12-24-release-1.2.rst
+   place-2 0e722b8    placement +14.4  0     +5.0   not run  not run 13,655        2026-12-22-place-2.rst
+   route-1 6d9240e    GDS       -87.3  -5680 -21.2  0        0       14,215       2026-12-23-route-1.rst
+   eco-1   95c0346    ECO       -105.1 -1894 -4.9   --       0       --           2026-12-23-eco-1.rst
+   cts-1   95c0346    tree      +17.3  0     -7.4   not run  not run 14,504       2026-12-23-cts-1.rst
+   route-2 f721894    GDS       +5.8   0     +4.0   0        0       14,579       2026-12-23-route-2.rst
+   cts-2   f51c0b8    grt       +30.2  0     +10.0  0        not run 14,528       2026-12-23-cts-2.rst
+   route-3 e8219c1    GDS       +45.8  0     +4.6   0        1       14,528       2026-12-23-route-3.rst
+   eco-2   69b5b39    ECO       --     --    --     --       0       --           2026-12-23-eco-2.rst
+   release e0c1359    GDS       +45.8  0     +4.6   0        0       14,528       2026-12-23-release-1.1.rst
+   grid-1  152853a    preview   --     --    --     --       --      --           2026-12-24-grid-1.rst
+   release 3c334e3    route     --     --    --     0        open    14,528       2026-12-24-release-1.2.rst
    -1.2
-   ======= ========== ========= ====== ===== ====== ======== ======= =========== =========================
+   ======= ========== ========= ====== ===== ====== ======== ======= ============ =========================
 
 2 Function runs
 ===============

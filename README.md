@@ -28,9 +28,9 @@ routed preview from 2.997% to 1.147% (run grid-1); the project's drop check
 uses the kit's sheet resistances and runs in `make signoff` with the power
 checks; and the ECO stage finds the nets too close to the grid with the
 router's own checker instead of a list of net names. The clean release run
-of commit 3c334e3 (run release-1.2) had not finished when these figures
-were written: its detailed routing held at 3 shorts (M2 and M3) from its
-21st pass on, and it is recorded as an open attempt.
+of commit 3c334e3 (run release-1.2) was stopped in detailed routing, which
+held at 3 shorts (M2 and M3) from its 21st to its 48th pass, and is
+recorded as an open attempt.
 
 ## RTL freeze
 

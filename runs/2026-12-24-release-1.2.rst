@@ -70,3 +70,27 @@ stage.
 Open: release 1.2 is not declared, and no figure of this run stands in the
 README or the integration notes. The next attempt starts from the nets and
 places of the three shorts.
+
+4 Where the shorts lie
+======================
+
+To find the nets, the run's own global-routing database was routed again
+in a scratch folder with the same script and thread count, stopping after
+the 22nd pass (``-droute_end_iter 22``). It repeated the stopped run's
+counts pass for pass (26,165, 7,604, 6,693, 1,068, ... 60 at the 11th)
+and ended with 5 markers, all within 0.7 um by 2.4 um at x = 136.2 to
+136.9 um, y = 46.7 to 49.0 um::
+
+    Short  M3  _12079_ and VDD            (136.527, 46.693)-(136.530, 46.727)
+    Short  M2  _11339_ and _11642_        (136.849, 48.438)-(136.895, 48.456)
+    Short  M2  _11641_ and u_context_bank0_a.read_data[44]
+    Short  M4  _11339_ and u_context_bank2_a.read_data[44]
+    Lef58CutSpacingTable V3  _11339_ and u_context_bank2_a.read_data[44]
+
+The place is the foot of the middle band just east of the bottom band's
+last context bank (the banks end at x = 134.68 um), where the read data of
+both halves of the wheel channel's banks meet. The one short with a supply
+net is a signal on M3 against the M3 pad of a VDD via stack (rail at
+y = 46.71 um). The others are between signal nets, which the ECO stage
+leaves alone, so the routing check would have failed. The cause to work on
+next is the routing demand at that corner, not the upper mesh.

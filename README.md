@@ -30,7 +30,9 @@ checks; and the ECO stage finds the nets too close to the grid with the
 router's own checker instead of a list of net names. The clean release run
 of commit 3c334e3 (run release-1.2) was stopped in detailed routing, which
 held at 3 shorts (M2 and M3) from its 21st to its 48th pass, and is
-recorded as an open attempt.
+recorded as an open attempt; the shorts lie in one spot east of the bottom
+band's last context bank, where SRAM read data meets (run release-1.2,
+section 4).
 
 ## RTL freeze
 

@@ -1,22 +1,33 @@
 # ---------------------------------------------------------------------------
-# eco_drc.tcl: signal wires rerouted around spacing misses to the grid
+# eco_drc.tcl: nets routed again at the router's last markers
 # ---------------------------------------------------------------------------
-# The router's checker, run afresh on the whole routed database as the
-# sign-off command runs it, can find a signal wire too close to a supply
-# shape that the router passed while routing tile by tile (run route-3: one
-# M4 miss of 1 nm against a VSS via-stack landing pad). The misses are read
-# from this run's own check report ($out_dir/reports/eco_check_drc.rpt):
-# each marker between a supply net and one signal net names the net, the
-# layer and the place. Each such net loses its wire and is routed again
-# with a small obstruction over the miss, which is taken out afterwards. A
-# second check reports what is left. A named net that is missing or has no
-# wire stops the stage. Markers between two signal nets are counted and
-# left to sign-off.
+# Detailed routing ends after a fixed number of passes (flow/route.tcl) and
+# can leave a few markers in one spot (run release-1.2: three shorts from
+# its 21st pass to its 48th). The markers are read from the router's own
+# report of this run, named by flow/eco.sh in ECO_DRC_REPORT (the route
+# stage's, or the ECO round's when one ran), each with its nets, layer and
+# place. Every signal net that a marker names loses its wire and is routed
+# again; where the other party is a supply net, a small obstruction over
+# the marker keeps the new wire off it and is taken out afterwards. The
+# router's report of that route gives the next round's markers, at most
+# $eco_drc_rounds rounds; a later round also routes again the signal nets
+# whose pins span a marker's surroundings. A named net that is missing or
+# has no wire stops the stage, and what the last report holds is printed
+# and left to sign-off. Where routing stops on a pin without an access
+# point (DRT-1231), flow/eco.sh runs this script again from the routed
+# database with that pin's cell's nets added to the first round.
+#
+# The router's checker run afresh on a routed database in this session
+# (drt::check_drc) is not used: on run release-1.2's database after 22
+# passes it reported 365 markers, 360 of them on single nets, where the
+# router's report and sign-off's routing check both gave the same 5 (run
+# eco-3).
 source flow/auction_scheduler/setup.tcl
 source flow/util.tcl
 set_thread_count $threads
 set reports $out_dir/reports
 set supply_nets {VDD VSS}
+set eco_drc_rounds 3
 
 # check_report FILE: the markers of FILE as {type nets layer x y}, the
 # centre of each marker's box in um. Any line not read stops the stage.
@@ -29,47 +40,105 @@ proc check_report {file} {
     if {[regexp {^violation type: (.*)$} $line -> type]} {
       set nets {}
     } elseif {[regexp {^\s+srcs:(.*)$} $line -> sources]} {
-      set nets {}
-      foreach source $sources {
-        if {[regexp {^net:(.*)$} $source -> name]} {
-          lappend nets $name
-        }
-      }
+      # Names keep the report's escapes (read_data\[44\]), as the
+      # database stores them, so the sources are not read as a Tcl list.
+      set nets [lmap {- name} [regexp -all -inline {net:(\S+)} $sources] { set name }]
     } elseif {[regexp {^\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
                  $line -> x1 y1 x2 y2 layer]} {
       lappend markers [list $type $nets $layer [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
     } elseif {[string trim $line] ne ""} {
       close $channel
-      utl::error FLW 119 "unread line in $file: $line"
+      utl::error FLW 133 "unread line in $file: $line"
     }
   }
   close $channel
   return $markers
 }
 
-# supply_misses MARKERS: {net layer x y} for each marker between a supply
-# net and one signal net
-proc supply_misses {markers} {
+# marker_nets MARKER: {signal_nets supply_nets} of one marker
+proc marker_nets {marker} {
   global supply_nets
-  set misses {}
-  foreach marker $markers {
-    lassign $marker type nets layer x y
-    set supply  [lmap net $nets { expr {$net in $supply_nets ? $net : [continue]} }]
-    set signals [lmap net $nets { expr {$net in $supply_nets ? [continue] : $net} }]
-    if {[llength $supply] == 1 && [llength [lsort -unique $signals]] == 1} {
-      lappend misses [list [lindex $signals 0] $layer $x $y]
-    }
-  }
-  return $misses
+  set nets [lindex $marker 1]
+  set supply  [lmap net $nets { expr {$net in $supply_nets ? $net : [continue]} }]
+  set signals [lmap net $nets { expr {$net in $supply_nets ? [continue] : $net} }]
+  return [list [lsort -unique $signals] [lsort -unique $supply]]
 }
 
+# find_net NAME: the net as the check report names it
+proc find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  return $net
+}
+
+# nets_near MARKERS MARGIN: signal nets whose pins' box covers a marker's
+# place widened by MARGIN um
+proc nets_near {markers margin} {
+  global supply_nets
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set boxes {}
+  foreach marker $markers {
+    lassign $marker type nets layer x y
+    lappend boxes [list [expr {int(($x - $margin) * $dbu)}] [expr {int(($y - $margin) * $dbu)}] \
+                        [expr {int(($x + $margin) * $dbu)}] [expr {int(($y + $margin) * $dbu)}]]
+  }
+  set near {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set box [$net getTermBBox]
+    foreach b $boxes {
+      lassign $b x1 y1 x2 y2
+      if {[$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
+        lappend near [$net getName]
+        break
+      }
+    }
+  }
+  return $near
+}
+
+# pin_cell_nets: the routed signal nets of the cells whose pins an earlier
+# attempt's detailed routing left without an access point (DRT-1231), as
+# flow/eco.sh passes them in ECO_DRC_PINS
+proc pin_cell_nets {} {
+  set block [ord::get_db_block]
+  set names {}
+  if {![info exists ::env(ECO_DRC_PINS)]} {
+    return $names
+  }
+  foreach pin [regexp -all -inline {\S+} $::env(ECO_DRC_PINS)] {
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
+      utl::error FLW 138 "unread pin $pin in ECO_DRC_PINS"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 139 "no instance $inst_name for pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  return $names
+}
+
+if {![info exists ::env(ECO_DRC_REPORT)] || ![file exists $::env(ECO_DRC_REPORT)]} {
+  utl::error FLW 129 "no router report in ECO_DRC_REPORT"
+}
 read_db $out_dir/eco.odb
-drt::check_drc -output_file $reports/eco_check_drc.rpt
-set markers [check_report $reports/eco_check_drc.rpt]
-set drc_fixes [supply_misses $markers]
-utl::info FLW 122 "check: [llength $markers] markers, [llength $drc_fixes] between a signal net and the grid"
-if {[llength $drc_fixes] == 0} {
-  utl::info FLW 116 "no spacing miss to the grid, database unchanged"
+set markers [check_report $::env(ECO_DRC_REPORT)]
+utl::info FLW 136 "router's report $::env(ECO_DRC_REPORT): [llength $markers] markers"
+if {[llength $markers] == 0} {
+  utl::info FLW 130 "no marker, database unchanged"
   exit 0
 }
 
@@ -82,44 +151,67 @@ foreach {layer adjustment} $routing_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# ---------------------------------------------------------------------------
-# Unroute and block
-# ---------------------------------------------------------------------------
-global_route -start_incremental
-set blocks {}
-set unrouted {}
-foreach fix $drc_fixes {
-  lassign $fix net_name layer_name x y
-  set net [$block findNet $net_name]
-  if {$net eq "NULL" || ([$net getWire] eq "NULL" && $net_name ni $unrouted)} {
-    utl::error FLW 117 "no routed net $net_name for the miss at $x $y on $layer_name"
+for {set round 1} {$round <= $eco_drc_rounds && [llength $markers]} {incr round} {
+  # -------------------------------------------------------------------------
+  # Unroute and block
+  # -------------------------------------------------------------------------
+  global_route -start_incremental
+  set blocks {}
+  set names {}
+  foreach marker $markers {
+    lassign $marker type nets layer_name x y
+    lassign [marker_nets $marker] signals supply
+    foreach name $signals {
+      if {$name ni $names} {
+        lappend names $name
+      }
+    }
+    if {[llength $supply] && [llength $signals] == 1} {
+      set half [expr {int(0.05 * $dbu)}]
+      set cx [expr {int($x * $dbu)}]
+      set cy [expr {int($y * $dbu)}]
+      lappend blocks [odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+        [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]]
+      utl::info FLW 132 "round $round: [lindex $signals 0] kept clear of $supply on $layer_name at $x $y"
+    }
   }
-  if {$net_name ni $unrouted} {
-    odb::dbWire_destroy [$net getWire]
-    lappend unrouted $net_name
+  foreach name $names {
+    set net [find_net $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      utl::error FLW 131 "no routed net $name named by the check"
+    }
   }
-  set half [expr {int(0.05 * $dbu)}]
-  set cx [expr {int($x * $dbu)}]
-  set cy [expr {int($y * $dbu)}]
-  lappend blocks [odb::dbObstruction_create $block [$tech findLayer $layer_name] \
-    [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]]
-  utl::info FLW 118 "$net_name routed again clear of $layer_name at $x $y"
-}
-global_route -end_incremental
+  if {$round == 1} {
+    foreach name [pin_cell_nets] {
+      if {$name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  if {$round > 1} {
+    foreach name [nets_near $markers [expr {1.0 * $round}]] {
+      if {$name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  foreach name $names {
+    odb::dbWire_destroy [[find_net $name] getWire]
+  }
+  utl::info FLW 137 "round $round: [llength $markers] markers, [llength $names] nets routed again: [lrange $names 0 19]"
+  global_route -end_incremental
 
-# ---------------------------------------------------------------------------
-# Route and clear
-# ---------------------------------------------------------------------------
-detailed_route -output_drc $reports/eco_drc_drc.rpt -droute_end_iter 64 -verbose 1
-foreach obstruction $blocks {
-  odb::dbObstruction_destroy $obstruction
+  # -------------------------------------------------------------------------
+  # Route, clear and check again
+  # -------------------------------------------------------------------------
+  detailed_route -output_drc $reports/eco_drc_drc_$round.rpt -droute_end_iter 64 -verbose 1
+  foreach obstruction $blocks {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set markers [check_report $reports/eco_drc_drc_$round.rpt]
+  utl::info FLW 134 "router's report after round $round: [llength $markers] markers"
 }
 write_db $out_dir/eco.odb
-
-drt::check_drc -output_file $reports/eco_check_drc_after.rpt
-set markers [check_report $reports/eco_check_drc_after.rpt]
-set left [supply_misses $markers]
-utl::info FLW 120 "check after: [llength $markers] markers, [llength $left] between a signal net and the grid"
-if {[llength $left]} {
-  utl::warn FLW 121 "spacing misses to the grid remain: $left"
+if {[llength $markers]} {
+  utl::warn FLW 135 "markers remain after $eco_drc_rounds rounds: [lrange $markers 0 9]"
 }

@@ -30,10 +30,16 @@ check_placement -verbose
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
+# The router ends after its 22nd pass. On run release-1.2 it reached its
+# floor of three shorts, all in one spot, by the 21st pass and held there
+# to the 48th, while its passes grew from one minute to over ten; the same
+# global route routed again to the 22nd pass repeated its counts exactly.
+# What is left goes to the ECO stage, which routes again the nets that the
+# router's checker names (flow/eco_drc.tcl); sign-off judges the result.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clk_routing_layer-$max_routing_layer
 detailed_route -output_drc $reports/route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter 22 -verbose 1
 check_antennas -report_file $reports/antenna.rpt
 
 # ---------------------------------------------------------------------------

@@ -35,6 +35,8 @@ count of sign-off's drc and routing checks.
    grid-1  152853a    preview   --     --    --     --       --      --           2026-12-24-grid-1.rst
    release 3c334e3    route     --     --    --     0        open    14,528       2026-12-24-release-1.2.rst
    -1.2
+   eco-3   3c334e3,   ECO       --     --    --     --       0 rou-  --           2026-12-24-eco-3.rst
+           a07da5e                                           ting
    ======= ========== ========= ====== ===== ====== ======== ======= ============ =========================
 
 2 Function runs

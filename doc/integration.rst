@@ -16,9 +16,14 @@ engine, all of this one layout. The block has one level: it is hardened
 flat, holds no hardened partition, and so needs no flat timing across a
 hierarchy and no sharing of its IR limit between levels. The figures of
 this document come from run route-3 (the flow of commit e8219c1) unless a
-row names another source. Release 1.1 (commit e0c1359, run release-1.1)
-is signed off: its layout equals route-3's with one net routed again by
-the ECO stage (run eco-2), and its figures equal route-3's.
+row names another source. Release 1.2 (commit a07da5e, run
+release-1.2-2) is signed off and is the layout to integrate: it has the
+same netlist, outline, macro places, pins and bumps as release 1.1
+(commit e0c1359, whose layout equals route-3's with one net routed again
+by run eco-2), a stronger M8 and M9 mesh (section 9), and a placement and
+tree that differ slightly. The clock trees below and the drop and power of
+section 9 are given for release 1.2; the pin and port-budget tables are
+route-3's, which release 1.2 keeps.
 
 2 Outline and pins
 ==================
@@ -58,24 +63,25 @@ delays below let the top balance its own tree against the block's, and the
 port budgets count from the mean register arrival, so a top that delivers
 each clock at its port can use them as given.
 
-.. table:: Clock trees (route-3, extracted)
+.. table:: Clock trees (release-1.2-2, extracted)
 
    ====== ====== ============== ============== ============== ==========
    Clock  Corner Insertion min  Insertion mean Insertion max  Skew
    ====== ====== ============== ============== ============== ==========
-   clk    SS     318.3 ps       341.8 ps       382.5 ps       64.2 ps
-   clk    FF     174.0 ps       188.4 ps       219.5 ps       45.5 ps
-   hclk   SS     76.7 ps        106.5 ps       118.7 ps       41.9 ps
-   hclk   FF     42.5 ps        59.0 ps        65.6 ps        23.1 ps
+   clk    SS     319.2 ps       342.4 ps       383.2 ps       64.0 ps
+   clk    FF     174.1 ps       188.8 ps       220.3 ps       46.2 ps
+   hclk   SS     77.0 ps        107.0 ps       119.5 ps       42.4 ps
+   hclk   FF     42.6 ps        59.2 ps        65.9 ps        23.3 ps
    ====== ====== ============== ============== ============== ==========
 
 The skew between the registers at the ports and the mean arrival, which
-the port budgets depend on, is 17.2 ps at SS, 15.8 ps at TT and 15.0 ps at
-FF for ``clk`` (limit 62.5 ps), and 27.6, 21.3 and 17.8 ps for ``hclk``
-(limit 125 ps). The mean register arrival is 320.4 ps at SS and 201.3 ps at
-FF for ``clk``, and 99.4 and 63.2 ps for ``hclk`` (sign-off's figures). The
-worst clock-pin slew is 37.8 ps at TT. The ``clk`` tree is balanced by 502
-``BUFx2`` pads (specification, section 10.9).
+the port budgets depend on, is 16.9 ps at SS, 16.0 ps at TT and 15.3 ps at
+FF for ``clk`` (limit 62.5 ps), and 27.8, 21.5 and 17.9 ps for ``hclk``
+(limit 125 ps). The mean register arrival is 321 ps at SS and 201.7 ps at
+FF for ``clk``, and 99.9 and 63.4 ps for ``hclk`` (sign-off's figures). The
+worst clock-pin slew is 37.2 ps at TT. The ``clk`` tree is balanced by 502
+``BUFx2`` pads (specification, section 10.9). Release 1.1's figures
+(route-3) differ by at most 1 ps.
 
 4 Port budgets
 ==============
@@ -189,12 +195,11 @@ Both drop analyses draw each SRAM's Liberty power (2.3 mW for a 256x64 at
 800 MHz, mostly its clock pin's energy) with the estimate on top, at the
 SRAM's own supply pins, and the cells' power from the testbench's workload.
 
-The grid above is that of the flow from commit 3c334e3 on. Release 1.1,
-the block signed off so far, has M8 and M9 straps of 1.6 um every 21.6 um.
-Each figure below names its run; run grid-1 put both grids on one routed
-preview of release 1.1's netlist and placement, whose sign-off figures on
-the old grid equal release 1.1's to the last digit. The 1.2 grid has not
-been through a complete release run yet.
+The grid above is that of release 1.2 (commit a07da5e). Release 1.1 has
+M8 and M9 straps of 1.6 um every 21.6 um. Each figure below names its run;
+run grid-1 put both grids on one routed preview of release 1.1's netlist
+and placement, and the release 1.2 run gave the same figures as that
+preview to the digits printed.
 
 .. table:: Static drop per corner and rail (limit 3%)
 
@@ -204,8 +209,8 @@ been through a complete release run yet.
    release 1.1   TT     12.31 mV, 1.758%      20.98 mV, 2.997%      release-1.1, sign-off
    release 1.1   SS     13.5 mV, 2.14%        23.1 mV, 3.67%        grid-1 (base), project check;
                                                                     763 pins over 3% on VSS
-   1.2           TT     6.32 mV, 0.903%       8.03 mV, 1.147%       grid-1 (V1), sign-off
-   1.2           SS     6.95 mV, 1.10%        8.86 mV, 1.41%        grid-1 (V1), project check;
+   release 1.2   TT     6.32 mV, 0.903%       8.03 mV, 1.147%       release-1.2-2, sign-off
+   release 1.2   SS     6.95 mV, 1.10%        8.86 mV, 1.41%        release-1.2-2, project check;
                                                                     no pin over 3%
    ============= ====== ===================== ===================== ==============================
 
@@ -214,12 +219,13 @@ TT is 0.7 V and 25 C, the sign-off command's corner for power and drop, at
 at the workload's power at SS with the SRAMs as above (52.0 mW). 3% is
 21.0 mV at TT and 18.9 mV at SS. On release 1.1's grid the VSS drop at SS
 is over the limit at the west-edge index SRAMs, and at TT it is within it
-by 0.02 mV; the 1.2 grid holds 3% at both corners with more than half of
-it to spare. Release 1.1's SS figure replaces the 3.76% given before, which
+by 0.02 mV; release 1.2 holds 3% at both corners with more than half of
+it to spare, and sign-off's 2.7% target with 1.55 points to spare. Release 1.1's SS figure replaces the 3.76% given before, which
 took the flow's timing resistances for the straps (run grid-1, section 3).
 
 The block's power from the workload at TT is 52.3 mW by the sign-off
-command (run release-1.1, and 52.34 mW on both grids in run grid-1), of which 44.3 mW is the SRAMs' (their Liberty
+command (runs release-1.1 and release-1.2-2, 52.35 mW each, and 52.34 mW
+on both grids in run grid-1), of which 44.3 mW is the SRAMs' (their Liberty
 figure, 25.3 mW, and the estimates, 19.0 mW) and 8.0 mW the cells'. The
 project's power check prints 26.9 mW at TT and 26.8 mW at SS: the same
 cells within 1.1%, and the SRAMs at the estimates alone, with the Liberty
@@ -236,7 +242,8 @@ is read as the SRAMs' whole power (then 27 mW a copy) or as an addition to
 the views' own figure. The SRAMs set the block's power: the clock tree,
 pads included, is 4.8% of it and the SLVT cells' leakage 0.2% at TT, so a
 tree of LVT cells without pads could save at most about 0.5 mW (1%);
-release 1.2 makes no such change.
+release 1.2 makes no such change, and its power by group equals that of
+run grid-1's preview of release 1.1 within 0.01 mW.
 
 10 Memories
 ===========

@@ -493,7 +493,8 @@ furthest from a VSS bump. With M8 and M9 at 1.6 um every 21.6 um (release
 1.1), the thin upper mesh (0.4 ohm a square) carried most of the drop from
 a bump to those SRAMs, and VSS read 2.997% at TT. At 2.0 um every 10.8 um
 it reads 1.147% on the same layout (run grid-1), with the routing grid of
-M1 to M7 unchanged.
+M1 to M7 unchanged, and the same on release 1.2's own layout (run
+release-1.2-2; 1.41% at SS 0.63 V by the project's check).
 
 The static drop must stay within 3% per rail, which is 18.9 mV at 0.63 V.
 It is computed with feed points on the M9 straps at the chip's bump pitch,

@@ -67,9 +67,11 @@ stage.
 3 Status
 ========
 
-Open: release 1.2 is not declared, and no figure of this run stands in the
-README or the integration notes. The next attempt starts from the nets and
-places of the three shorts.
+Stopped: no figure of this run stands in the README or the integration
+notes. The next attempt started from the nets and places of the three
+shorts (section 4, run eco-3); the release run of commit a07da5e (run
+release-1.2-2) repeated this run's databases up to routing and was
+signed off.
 
 4 Where the shorts lie
 ======================

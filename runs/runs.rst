@@ -37,6 +37,8 @@ count of sign-off's drc and routing checks.
    -1.2
    eco-3   3c334e3,   ECO       --     --    --     --       0 rou-  --           2026-12-24-eco-3.rst
            a07da5e                                           ting
+   release a07da5e    GDS       +57.0  0     +4.5   0        0       14,528       2026-12-24-release-1.2-2.rst
+   -1.2-2
    ======= ========== ========= ====== ===== ====== ======== ======= ============ =========================
 
 2 Function runs

@@ -2,16 +2,16 @@ name,figure,value
 auction_scheduler,bench_decision_latency_cycles,6
 auction_scheduler,bench_event_interval_cycles,3
 auction_scheduler,bench_start_interval_cycles,8
-auction_scheduler,cell_area_um2,7052.48
+auction_scheduler,cell_area_um2,7052.23
 auction_scheduler,core_area_um2,22937.7
 auction_scheduler,die_area_um2,23610.1
 auction_scheduler,excepted_endpoints,1708
 auction_scheduler,exceptions,8
-auction_scheduler,hold_slack_ns,0.004634
+auction_scheduler,hold_slack_ns,0.00447
 auction_scheduler,max_delays_ns,1.25
 auction_scheduler,period_ns,1.25
-auction_scheduler,power_mw,52.3475
-auction_scheduler,setup_slack_ns,0.045775
+auction_scheduler,power_mw,52.3468
+auction_scheduler,setup_slack_ns,0.056958
 auction_scheduler,synth_cells,42184
 auction_scheduler,timed_endpoints,34602
-auction_scheduler,wire_length_um,484632
+auction_scheduler,wire_length_um,484782

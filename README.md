@@ -12,27 +12,25 @@ start order, each after the previous allocation's fence. It is hardened
 flat on ASAP7 at 800 MHz with eleven SRAM macros (ten 256x64 and one 256x32,
 the 256x128 shape being withdrawn). The chip carries eight copies.
 
-![Routed block, run route-3](runs/2026-12-23-route-3.png)
+![Routed block, run release-1.2-2](runs/2026-12-24-release-1.2-2.png)
 
-**Release 1.1 is signed off; release 1.2 is not yet.** Release 1.1 is
-commit e0c1359: `make signoff SIGNOFF_FLAGS=--record` in a fresh worktree
-(run release-1.1) gave SIGNOFF PASS with 28 checks passed, lock included,
-and nothing pending, and the project's own checks passed (the record lists
-each). Its figures are in `runs/signoff.csv`, so the record check of a later
-`make signoff` compares with them. Its layout is byte-identical to that of
-runs route-3 and eco-2, whose figures and picture are used below.
+**Release 1.2 is signed off.** Release 1.2 is commit a07da5e: `make
+signoff SIGNOFF_FLAGS=--record` in a fresh worktree with an empty build
+folder (run release-1.2-2, 2 h 15 min, no restart) gave SIGNOFF PASS with
+28 checks passed, lock included, and every project check passed; `signoff
+run --release` then gave SIGNOFF PASS with 29 checks passed and nothing
+open. Its figures are in `runs/signoff.csv`, so the record check of a
+later `make signoff` compares with them. Release 1.1 (commit e0c1359) is
+the release before it.
 
-Since then (commits 3c334e3 and later) the M8 and M9 mesh has straps of
-2.0 um every 10.8 um for each net, which takes the sign-off drop on a
-routed preview from 2.997% to 1.147% (run grid-1); the project's drop check
-uses the kit's sheet resistances and runs in `make signoff` with the power
-checks; and the ECO stage finds the nets too close to the grid with the
-router's own checker instead of a list of net names. The clean release run
-of commit 3c334e3 (run release-1.2) was stopped in detailed routing, which
-held at 3 shorts (M2 and M3) from its 21st to its 48th pass, and is
-recorded as an open attempt; the shorts lie in one spot east of the bottom
-band's last context bank, where SRAM read data meets (run release-1.2,
-section 4).
+Release 1.2 changes the supply mesh and the end of routing, not the RTL,
+the netlist, the floorplan, the bumps or the pins. The M8 and M9 straps
+are 2.0 um wide, one of each net every 10.8 um, which takes the sign-off
+drop on VSS from 2.997% to 1.147% at TT and the project's drop check at SS
+from 3.67% to 1.41%. Detailed routing ends after 22 passes, and the ECO
+stage routes again the nets at the markers of the router's last report:
+the first release-1.2 run (commit 3c334e3) was stopped after 48 passes
+held at the same three shorts in one spot (runs release-1.2 and eco-3).
 
 ## RTL freeze
 
@@ -44,42 +42,43 @@ commit 2792d1c, 42,184 synthesized cells). The die outline is fixed at
 
 ## Targets and results
 
-Figures come from run release-1.1 (commit e0c1359), whose layout and
-figures equal those of run route-3, unless a row names another run; run
-grid-1 is a routed preview of commit 152853a with the grids of both
-releases. Timing is
-`signoff`'s, on the routed layout with extracted parasitics, 5% OCV and 10%
-on the SRAMs' typical-only views, so paths through the SRAMs are estimates.
+Figures come from run release-1.2-2 (commit a07da5e, release 1.2),
+unless a row names another run; release 1.1's figures stand beside them
+where a target compares the two. Timing is `signoff`'s, on the routed
+layout with extracted parasitics, 5% OCV and 10% on the SRAMs'
+typical-only views, so paths through the SRAMs are estimates.
 
 | Target | Result | Run | Status |
 |---|---|---|---|
-| core clock 1.25 ns at SS 0.63 V 100 C | setup +45.8 ps at SS, +209.7 ps at TT, +291.4 ps at FF | release-1.1 | met |
-| hold at SS, TT and FF | +15.4 ps at SS, +9.0 ps at TT, +4.6 ps at FF | release-1.1 | met |
-| fabric clock 2.5 ns, asynchronous | crossings bounded at 1.25 ns; crossings check passes | release-1.1 | met |
-| modes func and shift, full scan, clock gating | 8,167 scan flops on 8 chains; shift setup +609.1 ps; scan flush passes | release-1.1 | met |
-| port budgets 500 / 650 / 1,000 / 625 ps | port-register skew 17.2 ps at SS (limit 62.5) | release-1.1 | met |
-| outline 1.5:1 at 56% | 185.49 x 123.66 um core, 56% at the floorplan, 63% routed | release-1.1 | met |
-| signals on M1 to M7, M8 and M9 power only | router and DRC: 0 violations after the ECO (1 M4 miss on route-3); LVS passes | release-1.1 | met |
-| SLVT at most 32% of cells | 6.5% | release-1.1 | met |
-| static IR drop within 3% per rail | 1.76% VDD, 2.997% VSS at TT (bumps at 50 um, 16 um pads assumed); the project's check at SS reads 3.67% on VSS on this layout | release-1.1, grid-1 | met at TT by sign-off, with almost no margin; missed at SS |
-| static drop at most 2.7% (sign-off, TT) and 3% at SS (own check) on the 1.2 grid | 0.903% VDD, 1.147% VSS at TT; 1.10% and 1.41% at SS, no pin over 3% | grid-1 (preview) | met on a preview; not yet on a release run |
-| clock-pin slew at most 60 ps | 37.8 ps at TT, 0 pins over | release-1.1 | met |
-| clk skew 75 ps, insertion 400 ps (project) | 64.2 ps and 382.5 ps at SS; 45.5 ps at FF | release-1.1 | met |
+| core clock 1.25 ns at SS 0.63 V 100 C | setup +57.0 ps at SS (release 1.1: +45.8), +209.0 ps at TT, +290.8 ps at FF | release-1.2-2 | met |
+| hold at SS, TT and FF | +14.9 ps at SS, +8.7 ps at TT, +4.47 ps at FF (release 1.1: +4.6; the reason is in the run's record, section 2) | release-1.2-2 | met |
+| fabric clock 2.5 ns, asynchronous | crossings bounded at 1.25 ns; crossings check passes | release-1.2-2 | met |
+| modes func and shift, full scan, clock gating | 8,167 scan flops on 8 chains; shift setup +610.0 ps; scan flush passes | release-1.2-2 | met |
+| port budgets 500 / 650 / 1,000 / 625 ps | port-register skew 16.9 ps at SS (limit 62.5) | release-1.2-2 | met |
+| outline 1.5:1 at 56% | 185.49 x 123.66 um core, 56% at the floorplan, 63% routed | release-1.2-2 | met |
+| signals on M1 to M7, M8 and M9 power only | routing check 0 violations, 0 shorts after the ECO stage; DRC and LVS pass | release-1.2-2 | met |
+| SLVT at most 32% of cells | 6.4% | release-1.2-2 | met |
+| static drop at most 2.7% per rail (sign-off, TT 0.7 V) | 0.903% VDD (6.32 mV), 1.147% VSS (8.03 mV); release 1.1: 1.758% and 2.997% | release-1.2-2 | met |
+| static drop at most 3% per rail at SS 0.63 V 100 C (project check), no pin over | 1.10% VDD (6.95 mV), 1.41% VSS (8.86 mV), 0 pins over; its bad copy fails | release-1.2-2 | met |
+| block power at TT not above release 1.1's 52.3 mW | 52.35 mW (release 1.1: 52.35 mW) | release-1.2-2 | met |
+| clock-pin slew at most 60 ps | 37.2 ps at TT, 0 pins over | release-1.2-2 | met |
+| clk skew 75 ps, insertion 400 ps (project) | 64.0 ps and 383.2 ps at SS; 46.2 ps at FF | release-1.2-2 | met |
 | one book event every 3 cycles | 3.000 | bench, test=workload | met |
 | one start every 8 cycles | 8.000 | bench, test=workload | met |
 | decision latency at most 7 cycles | 6 | bench, all runs | met |
-| about 48,000 cells | 42,184 synthesized, 50,299 placed with 502 clock pads (taps aside) | release-1.1 | met |
+| about 48,000 cells | 42,184 synthesized, 50,296 placed with 502 clock pads (taps aside) | release-1.2-2 | met |
 
-Power from the workload is 52.3 mW at TT (`signoff`, release-1.1): 44.3 mW
-of SRAMs (their Liberty figure, 25.3 mW, and the estimates, 19.0 mW) and
-8.0 mW of cells. The project's power check agrees on the cells within 1.1%
-and prints the SRAMs at the estimates alone (26.9 mW at TT); the chip should
-budget the sign-off figure (integration notes, section 9; by group in run
-grid-1).
+Power from the workload is 52.35 mW at TT (`signoff`, release-1.2-2):
+44.34 mW of SRAMs (their Liberty figure, 25.3 mW, and the estimates,
+19.0 mW) and 8.0 mW of cells (clock network 2.53 mW, sequential 2.18 mW,
+combinational 3.30 mW). The project's power check agrees on the cells
+within 1.1% and prints the SRAMs at the estimates alone (26.92 mW at TT);
+the chip should budget the sign-off figure (integration notes, section 9;
+by group in run grid-1).
 
 ## Closed and open
 
-Closed: the interface specification and the plan, the design review table
+Closed: release 1.2 (run release-1.2-2), the interface specification and the plan, the design review table
 (every row passed, R15 closed by the field layouts), the RTL, the testbench
 and reference model (twelve runs, 100% of lines and branches, 30 of 30 and
 20 of 20 mutants), the Murphi models, the constraints of both modes, the
@@ -90,15 +89,22 @@ views, which `make signoff` builds and reads back.
 
 Open and known weaknesses:
 
-- release 1.2 is not declared. Its clean run (release-1.2, commit 3c334e3)
-  held at 3 shorts in detailed routing; the new grid's figures come from a
-  routed preview (grid-1), not from a release layout.
-- on release 1.1's grid the VSS drop is 2.997% against 3% at TT, and the
-  project's check reads 3.67% (23.1 mV) at SS on the same layout.
-- the cause of route-3's M4 miss (a signal wire 1 nm too close to a VSS
-  via-stack landing pad, passed by the router while routing) is not found.
-  The ECO stage now reads such misses from the router's checker run on the
-  whole routed database in the same run, and routes those nets again.
+- the cause of route-3's M4 miss (release 1.1's layout before its ECO: a
+  signal wire 1 nm too close to a VSS via-stack landing pad, passed by the
+  router) is not found. The via definitions of the supply nets are the
+  same in the database and after a DEF round trip (run eco-3), so that
+  explanation is refuted; route-3's database no longer exists. The ECO
+  stage routes again only what the router's own report names, so a miss
+  that the router passes would reach sign-off, whose routing check would
+  fail on it.
+- the router's checker run afresh in a flow session reports about 360
+  markers on one net each (end-of-line keep-out, corner and metal
+  spacing, minimum width) on layouts where the router's report and
+  sign-off's routing check find none or five (run eco-3); why is not
+  found, and the flow does not use that check.
+- detailed routing stops after 22 passes by design, and the ECO stage
+  needed three attempts in the release run, since two scan-enable pins
+  lost their access points in turn; it allows five.
 - no power was recovered: the clock tree with its pads is 4.8% of the
   block's power and the SLVT cells' leakage 0.2% at TT (run grid-1).
 - the ECO round runs only on request (`ECO_ROUND=1`): on route-1 it timed

@@ -142,7 +142,7 @@ $(OUT)/route.odb: $(STAMPS)/route
 eco: $(OUT)/eco.odb
 
 $(STAMPS)/eco: FORCE $(OUT)/route.odb
-	@$(STAMP) $@ $(OUT)/route.odb flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/eco_unroute.tcl flow/eco_drc.tcl flow/port_nets.tcl $(OR_COMMON)
+	@$(STAMP) $@ $(OUT)/route.odb flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/eco_unroute.tcl flow/eco_drc.tcl flow/eco_pins.tcl flow/port_nets.tcl $(OR_COMMON)
 
 $(OUT)/eco.odb: $(STAMPS)/eco
 	@mkdir -p $(LOGS)

@@ -10,6 +10,12 @@ set -u
 openroad=$1
 logs=$2
 
+# access_pins LOG: the pins that detailed routing left without an access
+# point (DRT-1231) in LOG
+access_pins() {
+  sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$1" | sort -u
+}
+
 $openroad flow/eco.tcl > "$logs/eco.log" 2>&1 || { grep -E "ERROR|Error" "$logs/eco.log"; exit 1; }
 grep -E "FLW-009[0-3]" "$logs/eco.log"
 if grep -q "FLW-0091" "$logs/eco.log"; then
@@ -24,7 +30,7 @@ else
       grep -E "FLW-0094" "$log"
       break
     fi
-    pins=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | sort -u)
+    pins=$(access_pins "$log")
     if [ -z "$pins" ] || [ "$attempt" -ge 3 ]; then
       grep -E "ERROR|Error" "$log"
       exit 1
@@ -49,7 +55,7 @@ while :; do
     grep -E "FLW-01(3[0-9])|DRT-0199.*violations" "$log" | cut -c1-200 | tail -8
     break
   fi
-  pins=$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | sort -u)
+  pins=$(access_pins "$log")
   if [ -z "$pins" ] || [ "$attempt" -ge 5 ]; then
     grep -E "ERROR|Error" "$log"
     exit 1

@@ -28,6 +28,7 @@ set_thread_count $threads
 set reports $out_dir/reports
 set supply_nets {VDD VSS}
 set eco_drc_rounds 3
+source flow/eco_pins.tcl
 
 # check_report FILE: the markers of FILE as {type nets layer x y}, the
 # centre of each marker's box in um. Any line not read stops the stage.
@@ -101,36 +102,6 @@ proc nets_near {markers margin} {
   return $near
 }
 
-# pin_cell_nets: the routed signal nets of the cells whose pins an earlier
-# attempt's detailed routing left without an access point (DRT-1231), as
-# flow/eco.sh passes them in ECO_DRC_PINS
-proc pin_cell_nets {} {
-  set block [ord::get_db_block]
-  set names {}
-  if {![info exists ::env(ECO_DRC_PINS)]} {
-    return $names
-  }
-  foreach pin [regexp -all -inline {\S+} $::env(ECO_DRC_PINS)] {
-    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
-      utl::error FLW 138 "unread pin $pin in ECO_DRC_PINS"
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      utl::error FLW 139 "no instance $inst_name for pin $pin"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        lappend names [$net getName]
-      }
-    }
-  }
-  return $names
-}
-
 if {![info exists ::env(ECO_DRC_REPORT)] || ![file exists $::env(ECO_DRC_REPORT)]} {
   utl::error FLW 129 "no router report in ECO_DRC_REPORT"
 }
@@ -181,8 +152,10 @@ for {set round 1} {$round <= $eco_drc_rounds && [llength $markers]} {incr round}
       utl::error FLW 131 "no routed net $name named by the check"
     }
   }
-  if {$round == 1} {
-    foreach name [pin_cell_nets] {
+  # Pins that an earlier attempt's routing left without an access point
+  # (DRT-1231), as flow/eco.sh passes them in ECO_DRC_PINS
+  if {$round == 1 && [info exists ::env(ECO_DRC_PINS)]} {
+    foreach name [lmap net [pin_cell_nets $::env(ECO_DRC_PINS)] { $net getName }] {
       if {$name ni $names} {
         lappend names $name
       }

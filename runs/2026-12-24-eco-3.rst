@@ -111,3 +111,16 @@ nets at the markers of the router's last report, rechecking with the
 router's report of its own route, at most three rounds. A release run
 from an empty build of that commit repeats this database up to the ECO
 stage if the flow repeats exactly at 8 threads, as it has so far.
+
+7 Shared pin step
+=================
+
+After the release, the cell-net lookup for pins without access points,
+written twice (ECO round and ECO step), became one procedure in
+``flow/eco_pins.tcl``, and the log reading one shell function in
+``flow/eco.sh``. The ECO step of the new code, run again on this database
+with the same three attempts, wrote an ECO database byte-identical to
+that of run release-1.2-2 (same SHA-256). The ECO round's unroute step
+with the new procedure dropped 5 nets for the first attempt's pin and
+stopped (FLW-0139) on a pin of a missing instance; the ECO round itself
+was not run.

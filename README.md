@@ -21,7 +21,10 @@ folder (run release-1.2-2, 2 h 15 min, no restart) gave SIGNOFF PASS with
 run --release` then gave SIGNOFF PASS with 29 checks passed and nothing
 open. Its figures are in `runs/signoff.csv`, so the record check of a
 later `make signoff` compares with them. Release 1.1 (commit e0c1359) is
-the release before it.
+the release before it. Later commits change documents and run records,
+and merge two copies of the ECO stage's pin step into one; that ECO stage,
+run again on the release run's routed database, wrote the same ECO
+database byte for byte (run eco-3, section 7).
 
 Release 1.2 changes the supply mesh and the end of routing, not the RTL,
 the netlist, the floorplan, the bumps or the pins. The M8 and M9 straps

@@ -31,7 +31,7 @@ OR_COMMON := $(SETUP) flow/auction_scheduler/layer_rc.tcl flow/util.tcl flow/lib
         check-floorplan check-vt check-withdrawn check-floorplan-fails \
         check-vt-fails check-skew check-skew-final check-skew-fails \
         check-scan check-scan-fails check-four-state check-four-state-fails \
-        check-chains-fails \
+        check-chains-fails check-spares check-spares-fails \
         cts grt route eco finish signoff clean FORCE
 
 all: place image
@@ -93,7 +93,7 @@ $(OUT)/place_global.odb: $(STAMPS)/place_global
 place: $(OUT)/place.odb
 
 $(STAMPS)/place: FORCE $(OUT)/place_global.odb
-	@$(STAMP) $@ $(OUT)/place_global.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl $(OR_COMMON)
+	@$(STAMP) $@ $(OUT)/place_global.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl $(OR_COMMON)
 
 $(OUT)/place.odb: $(STAMPS)/place
 	@mkdir -p $(LOGS)
@@ -213,6 +213,22 @@ check-skew-fails: $(OUT)/cts.odb
 	fi
 	@grep -E "FAIL" $(OUT)/bad/skew_check.log
 
+# Spare cells: inventory and reach on the final database, and a copy without
+# the north-east corner's spares that the check must reject.
+OPENROAD_PYTHON := openroad -python -no_splash -exit
+SPARES_DB       ?= $(OUT)/final.odb
+
+check-spares: $(SPARES_DB)
+	DB=$(SPARES_DB) $(OPENROAD_PYTHON) scripts/check_spares.py
+
+check-spares-fails: $(OUT)/final.gds
+	@mkdir -p $(OUT)/bad
+	@$(OPENROAD) tests/cases/flow_spares_bad.tcl > $(OUT)/bad/spares_edit.log 2>&1 || { tail -5 $(OUT)/bad/spares_edit.log; exit 1; }
+	@if DB=$(OUT)/bad/final_spares.odb $(OPENROAD_PYTHON) scripts/check_spares.py > $(OUT)/bad/spares_check.log 2>&1; then \
+	  echo "error: the check passed a database without the north-east spares"; exit 1; \
+	fi
+	@grep -E "FAIL" $(OUT)/bad/spares_check.log
+
 # The withdrawn SRAM must stop the build: this passes only when the
 # floorplan stage fails to link a netlist that names fakeram_256x128.
 check-withdrawn: $(PLATFORM)
@@ -269,7 +285,7 @@ check-floorplan-fails: $(OUT)/floorplan.odb
 # did. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv,
 # which the record check compares with on every later run.
 SIGNOFF_FLAGS ?=
-PROJECT_CHECKS := check-cells check-withdrawn check-floorplan check-floorplan-fails check-chains-fails \
+PROJECT_CHECKS := check-cells check-spares check-spares-fails check-withdrawn check-floorplan check-floorplan-fails check-chains-fails \
                   check-vt check-vt-fails check-skew-final check-skew-fails \
                   check-scan check-scan-fails check-four-state check-four-state-fails \
                   check-annotation check-annotation-fails check-power check-power-fails \

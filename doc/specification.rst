@@ -463,6 +463,102 @@ publisher pins start above it, and the clock, reset and scan pins lie
 between it and ``u_context_bank3_a``. The fabric and timebase pins use the
 free north-east corner.
 
+8.3 Spare cells
+---------------
+
+The block carries spare cells in its base layers, so that a logic fix after
+tape-out changes only metal and via masks. A fix of this design is expected
+to be small and in control logic: a changed condition of the close
+sequencer or the close queue's control, a side-lane or host-interface
+register field, an evaluator control term or an index way select. The spare
+set is sized for a fix of about 20 gates and 2 flip-flops in one unit.
+
+The mix covers the gates such a fix most often needs. It has 2- and 3-input
+NAND and NOR, an inverter, AOI and OAI gates of 21 and 22 form, XOR and XNOR
+for tag, field and sequence compares, and a buffer. The flip-flop is
+``SDFHx1``, the design's own register, whose reset is synchronous and so
+built from a spare gate in front of D. Every cluster also has one TIELO and
+one TIEHI cell. All spares are LVT, like the logic they replace, and are the
+x1 size that the flow uses for logic, which drives the two to four gate
+inputs of a fix net within a unit. The buffer is ``BUFx4f``, for a fix net
+that must reach further or drive more loads.
+
+.. table:: Spare cells of a cluster
+
+   ======= ===================== ====== ===============
+   Kind    Cell                  Base   Control cluster
+   ======= ===================== ====== ===============
+   dff     ``SDFHx1_ASAP7_75t_L``  1      2
+   xor2    ``XOR2x2_ASAP7_75t_L``  1      1
+   xnor2   ``XNOR2x2_ASAP7_75t_L`` 1      1
+   nand3   ``NAND3x1_ASAP7_75t_L`` 1      1
+   nor3    ``NOR3x1_ASAP7_75t_L``  1      1
+   aoi22   ``AOI22x1_ASAP7_75t_L`` 1      1
+   oai22   ``OAI22x1_ASAP7_75t_L`` 1      1
+   aoi21   ``AOI21x1_ASAP7_75t_L`` 1      2
+   oai21   ``OAI21x1_ASAP7_75t_L`` 1      2
+   nand2   ``NAND2x1_ASAP7_75t_L`` 1      2
+   nor2    ``NOR2x1_ASAP7_75t_L``  1      2
+   buf     ``BUFx4f_ASAP7_75t_L``  1      1
+   inv     ``INVx1_ASAP7_75t_L``   1      2
+   tiehi   ``TIEHIx1_ASAP7_75t_L`` 1      1
+   tielo   ``TIELOx1_ASAP7_75t_L`` 1      1
+   ======= ===================== ====== ===============
+
+Clusters are spread over every standard-cell area of section 8.1: the
+middle band, the channels between the macros and the open ends of both
+bands east of the last context banks. Each area is cut into equal cells of
+at most 22 um on a side, with one cluster at the centre of each. The middle
+band (185.5 x 39.6 um) gets 9 x 2 clusters, each 10 um wide channel and
+each 20 um channel 1 x 2, the bottom band's east end (43.5 x 42.0 um) 2 x 2
+and the north-east corner (51.9 x 42.0 um) 3 x 2, for 40 clusters. A point
+of an area is then at most half a cell's width plus half its height from a
+cluster centre, 21.4 um in the bottom band's east end and less elsewhere.
+The cells of a cluster lie within a block 3 um wide and four or five rows
+high, which adds at most about 2 um, so every logic cell is within 25 um
+(Manhattan, centre to centre) of a spare of every gate kind and well within
+40 um of a spare flip-flop.
+
+The control logic gets more. For each of ``u_close_sequencer``,
+``u_close_queue``, ``u_side_lane``, ``u_host_interface``, ``u_evaluator``
+and ``u_index_lookup``, the two clusters nearest the mean position of its
+registers after global placement are control clusters, with the second set
+in the table. With 12 control clusters the block has 40 x 15 + 12 x 6 = 672
+spare cells, about 1.3% of the logic cells. A unit of this design spans
+about 40 x 40 um, which holds three to four clusters, so a 20-gate fix finds
+at least three spares of each gate kind and at least three flip-flops, and
+more in the control clusters. That is enough for the mix of a typical
+control fix, in which NAND, NOR, inverters and AOI/OAI gates dominate.
+
+The spares are inserted after global placement (``flow/spares.tcl``). They
+are placed on free sites as fixed cells, before legalization, so that the
+logic legalizes around them. Every spare gate input is tied to the
+cluster's TIELO, never to a rail, so that a fix only re-ties inputs in
+metal. Gate outputs are left open. The TIEHI output stays free for an input
+that a fix must hold high, as when a 3-input gate serves as a 2-input one.
+Spare gates, tie cells and tie nets are ``dont_touch`` from insertion on.
+
+The spare flip-flops are clocked by ``clk`` through the tree and stand on a
+scan chain. Their D pins are tied low. A flip-flop that a fix uses thus
+already has a balanced clock and scan access, and the fix only reconnects D
+and QN in metal. Hooking a clock pin to a leaf net by metal alone would add
+unbalanced skew, and a fix flop outside the chains would lose test
+coverage. The cost is about 52 clock sinks among some 8,200 and their share
+of the tree's power (given in the README). No spare flip-flop is on the
+fabric clock ``hclk``. The AHB side of the host interface holds only 79
+flip-flops, and a fix there would move a core spare's clock pin to an
+``hclk`` leaf net in metal, with that skew checked in the fix's own
+sign-off. The spare flip-flops are ``dont_touch`` from detailed routing on.
+The tree builder stops on a ``dont_touch`` flip-flop, and hold repair
+buffers their scan inputs.
+
+The project check ``check-spares`` (``scripts/check_spares.py``) reads the
+final database and prints the spare count by kind and cluster and, for
+every kind, the logic cell farthest from a spare of that kind. It fails on
+a reach beyond 25 um for a gate kind or 40 um for the flip-flop, on a spare
+that is not fixed or not ``dont_touch``, and on a cluster without both tie
+cells.
+
 9 Power
 =======
 
@@ -738,6 +834,7 @@ The project's scripts cover the rest, as follows.
    scan shift simulation                      a pattern shifts through all eight chains
    four-state simulation after reset          no control output is unknown
    skew and insertion delay of both trees     clk skew at most 75 ps, hclk 125 ps, insertion at most 400 ps
+   spare-cell reach                           every logic cell within 25 um of each spare gate kind, 40 um of a spare flip-flop
    ========================================== =============================================
 
 The clk skew limit is the index cycle's allowance of 145 ps for setup,

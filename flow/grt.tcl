@@ -27,6 +27,21 @@ foreach {layer adjustment} $routing_adjustment {
 set_macro_extension 2
 
 # ---------------------------------------------------------------------------
+# Read-data corner east of u_context_bank3_a
+# ---------------------------------------------------------------------------
+# The read-data muxes of the four wheel banks gather on the M5 supply pair at
+# x = 136.3 to 136.6, whose via stacks take M2 to M4 at every row. There the
+# local demand ran at 90% against 63% over the logic, and detailed routing
+# held three shorts on release 1.2 (run release-1.2). Cells stay off the
+# stacks, and global routing leaves half of M2 to M5 to the local pins, so
+# that passing nets go round. route.tcl lifts the placement blockage for fill.
+create_blockage -region {136.20 45.30 136.76 50.70}
+detailed_placement
+foreach layer {M2 M3 M4 M5} {
+  set_global_routing_region_adjustment {135.66 45.60 137.94 50.16} -layer $layer -adjustment 0.5
+}
+
+# ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
 pin_access

@@ -12,8 +12,16 @@ set reports $out_dir/reports
 file mkdir $reports
 
 # ---------------------------------------------------------------------------
-# Scan chains
+# Tie cells, spare cells and scan chains
 # ---------------------------------------------------------------------------
+# Synthesis leaves one tie cell for every constant; each load gets its own.
+# This comes ahead of the spares, whose shared tie cells it would split.
+foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$port] 0]
+}
+
+# Spares go in next, so that their flops join the chains by location.
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 read_constraints $sdc_flow
@@ -24,11 +32,6 @@ set_dont_use $dont_use_place
 # ---------------------------------------------------------------------------
 # Electrical repair
 # ---------------------------------------------------------------------------
-# Synthesis leaves one tie cell for every constant; each load gets its own.
-foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
-  repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$port] 0]
-}
-
 # scan_en gets its tree first, then every port that switches gets its own
 # buffer; slew and capacitance repair follow.
 source flow/scan_enable_tree.tcl

@@ -14,8 +14,28 @@ set reports $out_dir/reports
 file mkdir $reports
 
 # ---------------------------------------------------------------------------
+# Spare flops
+# ---------------------------------------------------------------------------
+# The spare flops become dont_touch only now, with the last repair done: the
+# tree builder stops on a dont_touch flop (ODB-0370), and hold repair must be
+# free to buffer their scan inputs.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_c*_dff_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Fill
 # ---------------------------------------------------------------------------
+# The hard placement blockage of grt.tcl's read-data corner is lifted, so
+# that fill closes the rows under it; the soft channel blockages stay.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {![$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Every row is filled ahead of routing, so that the router sees the fill
 # cells' rails and no decap lands beside a finished wire.
 # Rows beside SLVT cells take the fill of their own implant.

@@ -227,8 +227,9 @@ close $chain_file
 # ---------------------------------------------------------------------------
 # Unused tie cells
 # ---------------------------------------------------------------------------
+# The spares' TIEHI cells have no load until a fix needs one.
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
   set net "NULL"
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {

@@ -24,7 +24,7 @@ POWER_ACTIVITY := $(OUT)/power/activity/workload.saif
 POWER_FIGURES  := $(OUT)/power/power.txt
 POWER_INPUTS   := $(OUT)/final.odb $(EXTRACT_FILES) $(POWER_ACTIVITY) scripts/power.tcl signoff/$(DESIGN).limits.toml \
                   constraints/func.sdc constraints/common.sdc $(POWER_SETUP)
-IR_INPUTS      := $(POWER_INPUTS) $(POWER_FIGURES) scripts/ir_drop.tcl signoff/$(DESIGN).toml
+IR_INPUTS      := $(POWER_INPUTS) $(POWER_FIGURES) scripts/ir_drop.tcl signoff/$(DESIGN).common.toml
 
 .PHONY: extract check-annotation check-power check-ir \
         check-annotation-fails check-power-fails check-ir-fails

@@ -24,7 +24,7 @@ set power_dir    $out_dir/power
 set ir_dir       [expr {[info exists ::env(IR_DIR)] ? $::env(IR_DIR) : "$out_dir/ir"}]
 set database     [expr {[info exists ::env(DB)] ? $::env(DB) : "$out_dir/final.odb"}]
 set activity     [expr {[info exists ::env(ACTIVITY)] ? $::env(ACTIVITY) : "$power_dir/activity/workload.saif"}]
-set sources_file [expr {[info exists ::env(SOURCES)] ? $::env(SOURCES) : "signoff/$design.toml"}]
+set sources_file [expr {[info exists ::env(SOURCES)] ? $::env(SOURCES) : "signoff/$design.common.toml"}]
 set ideal_layers [expr {[info exists ::env(IDEAL_LAYERS)] ? $::env(IDEAL_LAYERS) : ""}]
 set limits_file  signoff/$design.limits.toml
 set scope        activity_top/bench/dut

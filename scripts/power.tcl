@@ -166,6 +166,23 @@ foreach corner [dict keys $corners] {
 }
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# The spares' own power, their flops' clock pins included, is part of the
+# register and logic groups above. The tree's buffers and wire for the
+# spare flops stay in the clock network group.
+set spare_cells [get_cells -quiet spare_c*]
+foreach corner [dict keys $corners] {
+  set mw($corner,spare) 0.0
+  set mw($corner,spare_leakage) 0.0
+  foreach inst $spare_cells {
+    lassign [sta::instance_power $inst [sta::find_scene $corner]] internal switching leakage total
+    set mw($corner,spare) [expr {$mw($corner,spare) + 1e3 * $total}]
+    set mw($corner,spare_leakage) [expr {$mw($corner,spare_leakage) + 1e3 * $leakage}]
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Report
 # ---------------------------------------------------------------------------
 puts "activity: SAIF of the testbench's workload test, run in Verilator on the extracted gate netlist"
@@ -181,6 +198,9 @@ foreach {key label} {registers registers clock "clock network" logic logic sram 
 puts [format "%-16s %10.3f %10.3f" "of which leakage" $mw(ss,leakage) $mw(tt,leakage)]
 puts [format "%-16s %10.3f %10.3f" "SRAM Liberty" $mw(ss,liberty_macro) $mw(tt,liberty_macro)]
 puts "(SRAM Liberty: the SRAM views' own figure, left out of the total)"
+puts [format "%-16s %10.4f %10.4f" "spare cells" $mw(ss,spare) $mw(tt,spare)]
+puts [format "%-16s %10.4f %10.4f" "of which leakage" $mw(ss,spare_leakage) $mw(tt,spare_leakage)]
+puts "(spare cells: [llength $spare_cells] cells, already in the groups above)"
 puts ""
 
 set figures [format "SS %.2f mW, TT %.2f mW (SRAMs %.1f mW), %.1f%% of pins from the workload" \

@@ -89,6 +89,35 @@ set setup_margin_ps     30
 set hold_margin_ps      10
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# One cluster in every area of spare_pitch um or less, with the cells of a
+# typical fix of control logic, and a second set of the commonest ones in the
+# clusters nearest each control unit (specification, spare cells).
+#                kind   master                base  control
+set spare_cells {
+                 dff    SDFHx1_ASAP7_75t_L    1     1
+                 xor2   XOR2x2_ASAP7_75t_L    1     0
+                 xnor2  XNOR2x2_ASAP7_75t_L   1     0
+                 nand3  NAND3x1_ASAP7_75t_L   1     0
+                 nor3   NOR3x1_ASAP7_75t_L    1     0
+                 aoi22  AOI22x1_ASAP7_75t_L   1     0
+                 oai22  OAI22x1_ASAP7_75t_L   1     0
+                 aoi21  AOI21x1_ASAP7_75t_L   1     1
+                 oai21  OAI21x1_ASAP7_75t_L   1     1
+                 nand2  NAND2x1_ASAP7_75t_L   1     1
+                 nor2   NOR2x1_ASAP7_75t_L    1     1
+                 buf    BUFx4f_ASAP7_75t_L    1     0
+                 inv    INVx1_ASAP7_75t_L     1     1
+                 tiehi  TIEHIx1_ASAP7_75t_L   1     0
+                 tielo  TIELOx1_ASAP7_75t_L   1     0
+}
+set spare_pitch            22
+set spare_cluster_width    3.0
+set spare_control_clusters 2
+set spare_control_units    {u_close_sequencer u_close_queue u_side_lane u_host_interface u_evaluator u_index_lookup}
+
+# ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 set min_routing_layer      M2

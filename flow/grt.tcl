@@ -69,6 +69,15 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_second.rpt
+estimate_parasitics -global_routing
+
+# Hold repair can stop short of its margin (RSZ-0064): on run spares-2 the
+# second round left a scan input at +2.3 ps, and a hold-only round took it
+# to the margin with two buffers.
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_final.rpt
 estimate_parasitics -global_routing
 

@@ -39,6 +39,10 @@ count of sign-off's drc and routing checks.
            a07da5e                                           ting
    release a07da5e    GDS       +57.0  0     +4.5   0        0       14,528       2026-12-24-release-1.2-2.rst
    -1.2-2
+   spares- 3860298    grt       +30.4  0     +10.0  0        not run 14,618       2026-12-24-spares-1.rst
+   1       (part)
+   spares- 3860298    grt       +28.9  0     +2.3   0        not run 14,622       2026-12-24-spares-2.rst
+   2
    ======= ========== ========= ====== ===== ====== ======== ======= ============ =========================
 
 2 Function runs

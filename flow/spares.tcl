@@ -233,15 +233,33 @@ foreach centre $clusters {
         }
       }
     }
-    if {$kind ne "dff"} {
-      $inst setDoNotTouch 1
-    }
   }
-  $tie_low_net setDoNotTouch 1
-  $tie_high_net setDoNotTouch 1
   utl::info FLW 144 [format "spare cluster %s at (%.1f, %.1f): %d cells%s" $cluster $centre_x $centre_y \
     [llength $cells] [expr {[dict exists $control $index] ? ", control" : ""}]]
   incr index
 }
+
+# ---------------------------------------------------------------------------
+# Supplies, then dont_touch
+# ---------------------------------------------------------------------------
+# global_connect leaves the supply pins of a dont_touch cell open, so the
+# spare gates and tie nets become dont_touch only once they are connected.
+# The spare flops follow in route.tcl.
 global_connect
+foreach inst [$block getInsts] {
+  if {![string match spare_c* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      utl::error FLW 146 "[$inst getName]/[[$iterm getMTerm] getName] has no supply"
+    }
+  }
+  if {![string match spare_c*_dff_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[regexp {^spare_c[0-9]+_tie(lo|hi)$} [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 utl::info FLW 145 "$placed_count spare cells in $index clusters"

@@ -37,7 +37,7 @@ OR_COMMON := $(SETUP) flow/auction_scheduler/layer_rc.tcl flow/util.tcl flow/lib
 all: place image
 
 # Hand-off views and the project's own parasitic, power and drop checks
-include mk/power.mk mk/views.mk
+include mk/power.mk mk/views.mk mk/metal_eco.mk
 
 # ---------------------------------------------------------------------------
 # Run-time platform without fakeram_256x128

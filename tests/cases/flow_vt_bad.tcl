@@ -2,7 +2,8 @@
 # flow_vt_bad.tcl: placed copy with too many SLVT cells
 # ---------------------------------------------------------------------------
 # Swaps every second LVT logic cell for its SLVT twin, which puts the share
-# near half. check_vt.tcl must reject the copy.
+# near half; the dont_touch spares keep their cells. check_vt.tcl must
+# reject the copy.
 
 set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/auction_scheduler"}]
 read_db $out/place.odb
@@ -12,6 +13,7 @@ set count 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*)_ASAP7_75t_L$} $name -> base] || [string match TAP* $base]} continue
+  if {[$inst isDoNotTouch]} continue
   if {[incr count] % 2} continue
   set twin [$db findMaster ${base}_ASAP7_75t_SL]
   if {$twin ne "NULL"} {

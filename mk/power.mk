@@ -87,7 +87,7 @@ check-annotation: $(EXTRACT_FILES) scripts/check_annotation.tcl
 define power-check
 	@mkdir -p $(OUT)/power
 	$(call run-check,$(POWER_LOGS)/check_power.log,$(POWER_OPENROAD) scripts/power.tcl,power)
-	@sed -n '/^activity: SAIF/p; /^group /,/^(SRAM Liberty:/p' $(POWER_LOGS)/check_power.log
+	@sed -n '/^activity: SAIF/p; /^group /,/^(spare cells:/p' $(POWER_LOGS)/check_power.log
 endef
 
 check-power: $(POWER_INPUTS)

@@ -306,3 +306,62 @@ database, whose port nets carry their ports' names, and every loaded net is
 annotated when OpenROAD or sta reads them. The maximum delay on ``rst_n`` is not in the model, and the top must
 constrain it. The kit's extraction rules have one corner, so the three
 SPEF files hold the same values.
+
+13 Metal-only fixes
+===================
+
+The block carries 672 spare cells in its base layers, in 40 clusters over
+every standard-cell area (specification, section 8.3). Every logic cell is
+within 25 um of a spare of each gate kind and within 40 um of a spare
+flip-flop. The spare inventory by area is as follows.
+
+.. table:: Spare inventory
+
+   ======================== ======== ===========================================
+   Area                     Clusters Spares of each gate kind and flip-flops
+   ======================== ======== ===========================================
+   middle band              18       18 to 24 of each gate kind, 24 flip-flops
+   bottom-band channels     6        6 of each, 6 flip-flops
+   bottom band, east end    4        4 of each, 4 flip-flops
+   top-band channels        6        6 to 8 of each, 8 flip-flops
+   north-east corner        6        6 to 10 of each, 10 flip-flops
+   ======================== ======== ===========================================
+
+A fix is made on a released routed database as follows.
+
+1. The RTL change is kept in ``eco/`` as a ``git diff`` from the
+   repository's root. ``make metal-eco-synth`` applies it to a copy of the
+   RTL and synthesizes that copy with the flow's own script. The frozen RTL
+   and flow scripts stay as they are, so ``make`` still rebuilds the
+   released database.
+2. The changed cones of the new netlist are written as a patch in the
+   project's format (``eco/README.rst``): spares by kind, the connections
+   to make and break, and the inputs to tie. No tool computes this.
+3. ``make metal-eco ECO_PATCH=eco/NAME.patch`` realises the patch on
+   spares only (``flow/metal_eco.tcl``). It ties the inputs of every cell
+   that it leaves disconnected to the nearest cluster's TIELO, stops on a
+   net with two drivers or none, and checks that no cell was added,
+   removed, moved or resized. It then destroys the wires of the changed
+   nets, routes them again and writes the database, DEF, netlist, SPEF and
+   GDS into ``build/metal_eco``.
+4. ``make signoff-eco`` runs ``signoff`` with
+   ``signoff/auction_scheduler_eco.toml``: the block's limits, the new
+   netlist for ``equiv`` and ``rtl``, and ``[frozen]`` with the released
+   database as its start, keeping base layers, placement, pins, pin order
+   and outline.
+
+Only metal and via masks change. In the rehearsal of section 14 the GDS
+differed from the released one on M1 to M7 and V1 to V6, and was the same
+on every layer below M1 (V0 included) and on V7, M8 and M9. The M1 changes
+are the router's pin-access shapes. The router also reroutes some
+neighbouring nets of the changed ones, so more nets change than the patch
+names. The views to rebuild and deliver are the GDS, the DEF, both
+netlists, the SPEF files and the Liberty models. The LEF abstract stays as
+it is, since pins, outline and obstructions do not change.
+
+A spare flip-flop is already clocked by ``clk`` through the tree and sits
+on a scan chain, so a fix reconnects only its D and QN; the loads that it
+takes join its QN net, which keeps the chain link. A register that a fix
+replaces stays in its chain with D tied low. A fix on the ``hclk`` side
+must move a spare's clock pin to an ``hclk`` leaf net in metal, and that
+skew is then judged by the fix's own sign-off.

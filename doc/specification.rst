@@ -485,25 +485,25 @@ that must reach further or drive more loads.
 
 .. table:: Spare cells of a cluster
 
-   ======= ===================== ====== ===============
-   Kind    Cell                  Base   Control cluster
-   ======= ===================== ====== ===============
-   dff     ``SDFHx1_ASAP7_75t_L``  1      2
-   xor2    ``XOR2x2_ASAP7_75t_L``  1      1
-   xnor2   ``XNOR2x2_ASAP7_75t_L`` 1      1
-   nand3   ``NAND3x1_ASAP7_75t_L`` 1      1
-   nor3    ``NOR3x1_ASAP7_75t_L``  1      1
-   aoi22   ``AOI22x1_ASAP7_75t_L`` 1      1
-   oai22   ``OAI22x1_ASAP7_75t_L`` 1      1
-   aoi21   ``AOI21x1_ASAP7_75t_L`` 1      2
-   oai21   ``OAI21x1_ASAP7_75t_L`` 1      2
-   nand2   ``NAND2x1_ASAP7_75t_L`` 1      2
-   nor2    ``NOR2x1_ASAP7_75t_L``  1      2
-   buf     ``BUFx4f_ASAP7_75t_L``  1      1
-   inv     ``INVx1_ASAP7_75t_L``   1      2
-   tiehi   ``TIEHIx1_ASAP7_75t_L`` 1      1
-   tielo   ``TIELOx1_ASAP7_75t_L`` 1      1
-   ======= ===================== ====== ===============
+   ======= ========================= ====== ===============
+   Kind    Cell                      Base   Control cluster
+   ======= ========================= ====== ===============
+   dff     ``SDFHx1_ASAP7_75t_L``    1      2
+   xor2    ``XOR2x2_ASAP7_75t_L``    1      1
+   xnor2   ``XNOR2x2_ASAP7_75t_L``   1      1
+   nand3   ``NAND3x1_ASAP7_75t_L``   1      1
+   nor3    ``NOR3x1_ASAP7_75t_L``    1      1
+   aoi22   ``AOI22x1_ASAP7_75t_L``   1      1
+   oai22   ``OAI22x1_ASAP7_75t_L``   1      1
+   aoi21   ``AOI21x1_ASAP7_75t_L``   1      2
+   oai21   ``OAI21x1_ASAP7_75t_L``   1      2
+   nand2   ``NAND2x1_ASAP7_75t_L``   1      2
+   nor2    ``NOR2x1_ASAP7_75t_L``    1      2
+   buf     ``BUFx4f_ASAP7_75t_L``    1      1
+   inv     ``INVx1_ASAP7_75t_L``     1      2
+   tiehi   ``TIEHIx1_ASAP7_75t_L``   1      1
+   tielo   ``TIELOx1_ASAP7_75t_L``   1      1
+   ======= ========================= ====== ===============
 
 Clusters are spread over every standard-cell area of section 8.1: the
 middle band, the channels between the macros and the open ends of both
@@ -558,6 +558,42 @@ every kind, the logic cell farthest from a spare of that kind. It fails on
 a reach beyond 25 um for a gate kind or 40 um for the flip-flop, on a spare
 that is not fixed or not ``dont_touch``, and on a cluster without both tie
 cells.
+
+The spares as built are the same in runs release-1.3-2 and release-1.3-b
+(the flow places them before legalization, from the same global placement).
+There are 672 spares in 40 clusters: 52 each of NAND2, NOR2, inverter,
+AOI21, OAI21 and flip-flop, and 40 each of NAND3, NOR3, buffer, AOI22,
+OAI22, XOR2, XNOR2, TIEHI and TIELO. The clusters by area are as follows.
+
+.. table:: Spare clusters by area
+
+   ============================ ========== ======== ================
+   Area                         Clusters   Spares   Control clusters
+   ============================ ========== ======== ================
+   middle band                  c00-c17    306      c00 c02 c05 c06
+                                                    c09 c11
+   bottom-band channels         c18-c23    90
+   bottom band, east end        c24-c27    60
+   top-band channels            c28-c33    102      c32 c33
+   north-east corner            c34-c39    114      c34 c35 c38 c39
+   ============================ ========== ======== ================
+
+The control clusters fall near the index lookup (c00, c09), the evaluator
+(c02, c11), the close queue (c05, c06), the side lane (c34, c35) and the
+host interface (c38, c39). The close sequencer's 34 registers are spread
+over the block, and the mean of their places lies in the top band's wheel
+channel, so its pair is c32 and c33 there.
+
+On the final database every logic cell is within 21.4 um of a spare of
+each gate kind and within 21.1 um of a spare flip-flop (``check-spares``,
+run release-1.3-b). The spares take 87.9 um2, 1.25% of the logic cells'
+area and 1.34% of their count (50,208), and raise the placed utilization
+of the core from 62.9% to 63.7%. Their own power on the workload is
+0.053 mW at TT and 0.049 mW at SS, of which leakage is 0.0007 mW at TT and
+0.0060 mW at SS (100 C). The block's power at TT rose from 52.35 to
+52.50 mW, more than the spares' own figure; the tree's buffers and wire
+for the 52 spare flip-flops are not in that figure, and the rest is not
+analysed (README).
 
 9 Power
 =======

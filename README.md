@@ -14,26 +14,33 @@ the 256x128 shape being withdrawn). The chip carries eight copies.
 
 ![Routed block, run release-1.2-2](runs/2026-12-24-release-1.2-2.png)
 
-**Release 1.2 is signed off.** Release 1.2 is commit a07da5e: `make
-signoff SIGNOFF_FLAGS=--record` in a fresh worktree with an empty build
-folder (run release-1.2-2, 2 h 15 min, no restart) gave SIGNOFF PASS with
-28 checks passed, lock included, and every project check passed; `signoff
-run --release` then gave SIGNOFF PASS with 29 checks passed and nothing
-open. Its figures are in `runs/signoff.csv`, so the record check of a
-later `make signoff` compares with them. Release 1.1 (commit e0c1359) is
-the release before it. Later commits change documents and run records,
-and merge two copies of the ECO stage's pin step into one; that ECO stage,
-run again on the release run's routed database, wrote the same ECO
-database byte for byte (run eco-3, section 7).
+**Release 1.2 is signed off; release 1.3 is not yet.** Release 1.2 is
+commit a07da5e: `make signoff SIGNOFF_FLAGS=--record` in a fresh worktree
+with an empty build folder (run release-1.2-2) gave SIGNOFF PASS with 28
+checks passed and every project check passed, and `signoff run --release`
+gave SIGNOFF PASS with 29 passed and nothing open. `runs/signoff.csv` holds
+its figures. It is the layout to integrate.
 
-Release 1.2 changes the supply mesh and the end of routing, not the RTL,
-the netlist, the floorplan, the bumps or the pins. The M8 and M9 straps
-are 2.0 um wide, one of each net every 10.8 um, which takes the sign-off
-drop on VSS from 2.997% to 1.147% at TT and the project's drop check at SS
-from 3.67% to 1.41%. Detailed routing ends after 22 passes, and the ECO
-stage routes again the nets at the markers of the router's last report:
-the first release-1.2 run (commit 3c334e3) was stopped after 48 passes
-held at the same three shorts in one spot (runs release-1.2 and eco-3).
+Release 1.3 adds 672 spare cells to the base layers (specification, section
+8.3) and a scripted metal-only ECO stage (integration notes, section 13).
+Two clean builds of it gave SIGNOFF PASS with 28 checks passed (runs
+release-1.3-2, commit 66434b7, and release-1.3-b, commit 539b76f, the
+same flow without the read-data corner's keep-out), and detailed routing
+ended with no marker by itself in both. Neither is a release: setup at SS
+is +21.4 ps at best against the target of at least +45.8 ps, hold at FF
++2.8 ps against release 1.2's +4.47 ps, power at TT 52.499 mW against
+52.403 mW, and `check-vt-fails` stopped on a spare in both runs (fixed
+after them, commit 84290a9). These stand in `signoff/pending` (run
+release-1.3). Figures below name their runs; the rehearsal of a metal-only
+fix on release-1.3-2's database is in run eco-4.
+
+![Routed block with spares, run release-1.3-b](runs/2026-12-24-release-1.3-b.png)
+
+Release 1.2 changed the supply mesh and the end of routing, not the RTL,
+the netlist, the floorplan, the bumps or the pins: M8 and M9 straps 2.0 um
+wide, one of each net every 10.8 um, and detailed routing that ends after
+22 passes, with the ECO stage routing again the nets at the router's last
+markers (runs release-1.2, eco-3 and release-1.2-2).
 
 ## RTL freeze
 
@@ -71,7 +78,27 @@ typical-only views, so paths through the SRAMs are estimates.
 | decision latency at most 7 cycles | 6 | bench, all runs | met |
 | about 48,000 cells | 42,184 synthesized, 50,296 placed with 502 clock pads (taps aside) | release-1.2-2 | met |
 
-Power from the workload is 52.35 mW at TT (`signoff`, release-1.2-2):
+### Release 1.3 targets
+
+Figures from runs release-1.3-b (commit 539b76f) and release-1.3-2 (commit
+66434b7), `signoff`'s unless named; the ECO rows are run eco-4's.
+
+| Target | release-1.3-b | release-1.3-2 | Status |
+|---|---|---|---|
+| SIGNOFF PASS, both modes, every corner | PASS, 28 checks | PASS, 28 checks | met |
+| setup at SS at least +45.8 ps, no worse than +57.0 ps unless reasoned | +21.4 ps | +18.1 ps | missed (pending; two attempts) |
+| hold positive, no worse than +4.47 ps unless reasoned | +2.8 ps at FF | +3.0 ps at FF | positive; worse, not yet reasoned (pending) |
+| clock-pin slew 60 ps, clk skew 75 ps, insertion 400 ps | 36.7 ps; 57.4 and 374.5 ps | 48.4 ps; 57.7 and 372.9 ps | met |
+| SLVT at most 32% | 6.5% | 6.5% | met |
+| drop at most 2.7% per rail (sign-off), 3% at SS with no pin over (project) | 1.148%; 1.10% VDD, 1.41% VSS, 0 over | 1.149%; 1.10%, 1.41%, 0 over | met |
+| power at TT at most 52.35 mW plus the spares' own 0.053 mW | 52.499 mW | 52.519 mW | missed by 0.10 mW (pending) |
+| outline, macros, pins, bumps, grid unchanged; signals on M1 to M7 | unchanged; routing check passes | unchanged | met |
+| detailed routing ends with no marker by itself | 0 after pass 17 | 0 after pass 14 | met |
+| every project check and its -fails twin | check-vt-fails stopped on a spare | the same; views stopped (run record) | missed, fixed in 84290a9 (pending) |
+| spare reach 25 um per gate kind, 40 um flip-flop | 21.4 and 21.1 um | the same | met |
+| metal-only ECO rehearsal, SIGNOFF PASS with `frozen` | see run eco-4 | on this database | see run eco-4 |
+
+Release 1.2's power from the workload is 52.35 mW at TT (`signoff`, release-1.2-2):
 44.34 mW of SRAMs (their Liberty figure, 25.3 mW, and the estimates,
 19.0 mW) and 8.0 mW of cells (clock network 2.53 mW, sequential 2.18 mW,
 combinational 3.30 mW). The project's power check agrees on the cells
@@ -81,7 +108,7 @@ by group in run grid-1).
 
 ## Closed and open
 
-Closed: release 1.2 (run release-1.2-2), the interface specification and the plan, the design review table
+Closed: release 1.2 (run release-1.2-2), the spare-cell plan and its build with the reach check, the metal-ECO stage with its patch format and sign-off configuration, the interface specification and the plan, the design review table
 (every row passed, R15 closed by the field layouts), the RTL, the testbench
 and reference model (twelve runs, 100% of lines and branches, 30 of 30 and
 20 of 20 mutants), the Murphi models, the constraints of both modes, the
@@ -92,6 +119,27 @@ views, which `make signoff` builds and reads back.
 
 Open and known weaknesses:
 
+- release 1.3 is not declared (pending rows in `signoff/pending`): setup at
+  SS, hold at FF, power at TT and a run with every project check passed
+  (run release-1.3). Setup loses 9 to 14 ps from global to detailed
+  routing on the index cycle's paths from `load_entry` to the
+  `u_index_way0` address, where release 1.2 gained 22 ps; the cause is not
+  found, and a repair margin of 60 ps at global route made it worse in a
+  scratch session. Two attempts are recorded, so the target is not yet
+  given up. The hold and power differences are not analysed.
+- the keep-out at the read-data corner (run spares-2) is in the main line,
+  but with the spares the router also ended clean without it
+  (release-1.3-b, commit 539b76f, on a branch of its own), so it is not
+  shown to be needed now.
+- the metal-ECO stage routes the changed nets again, and the router then
+  also rewires some neighbours: sign-off counted more rerouted nets than
+  the patch changes (run eco-4). Its paths for `untie`, `tie ... high` and
+  `use ... at` ran in the edit step only, never through routing and
+  sign-off. It runs at 4 threads through a small wrapper that caps the
+  flow scripts' thread count.
+- the rehearsal's patch generator takes its register from the close
+  queue; no close-sequencer register met its rules, and why was not
+  looked into.
 - the cause of route-3's M4 miss (release 1.1's layout before its ECO: a
   signal wire 1 nm too close to a VSS via-stack landing pad, passed by the
   router) is not found. The via definitions of the supply nets are the
@@ -136,6 +184,8 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 | `scripts/drop_map.py` | a picture of the drop from a pin voltage file of either drop analysis |
 | `make signoff` | everything to GDS, then `signoff run` and, beside it, the project's checks and the views; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make check-floorplan check-vt check-skew-final check-scan check-four-state` | single project checks; each has a `-fails` twin on a bad copy |
+| `make check-spares check-spares-fails` | the spare inventory and reach on the final database, and its bad copy |
+| `make eco-rehearsal`, `make metal-eco`, `make signoff-eco` | the rehearsal patch from the final database, the metal-only ECO stage (`ECO_PATCH`, `ECO_BASE`, `ECO_OUT`) and its sign-off |
 | `make model` | the Murphi models |
 | `signoff run signoff/auction_scheduler.toml --only design,bench` | the testbench |
 

@@ -45,9 +45,9 @@ count of sign-off's drc and routing checks.
    2
    release 07517a6    finish    --     --    --     0        --      --           2026-12-24-release-1.3.rst
    -1.3-1
-   release 66434b7    GDS       +18.1  0     +3.0   0        0       14,520       2026-12-24-release-1.3.rst
+   release 66434b7    GDS       +18.1  0     +3.0   0        0       14,622       2026-12-24-release-1.3.rst
    -1.3-2
-   release 539b76f    GDS       +21.4  0     +2.8   0        0       14,516       2026-12-24-release-1.3.rst
+   release 539b76f    GDS       +21.4  0     +2.8   0        0       14,618       2026-12-24-release-1.3.rst
    -1.3-b
    ======= ========== ========= ====== ===== ====== ======== ======= ============ =========================
 

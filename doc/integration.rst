@@ -23,7 +23,10 @@ same netlist, outline, macro places, pins and bumps as release 1.1
 by run eco-2), a stronger M8 and M9 mesh (section 9), and a placement and
 tree that differ slightly. The clock trees below and the drop and power of
 section 9 are given for release 1.2; the pin and port-budget tables are
-route-3's, which release 1.2 keeps.
+route-3's, which release 1.2 keeps. Release 1.3 adds spare cells in the
+base layers (section 13) and is not yet a release: its two clean builds
+passed sign-off but missed the setup and power targets (README, run
+release-1.3), so release 1.2 stays the layout to integrate.
 
 2 Outline and pins
 ==================
@@ -365,3 +368,16 @@ takes join its QN net, which keeps the chain link. A register that a fix
 replaces stays in its chain with D tied low. A fix on the ``hclk`` side
 must move a spare's clock pin to an ``hclk`` leaf net in metal, and that
 skew is then judged by the fix's own sign-off.
+
+14 ECO rehearsal
+================
+
+The stage was rehearsed on the final database of run release-1.3-2 with
+the function unchanged (run eco-4). A register of the close queue and the
+8 gates of its D cone were built again on 12 spares, and the replaced
+cells stay in place with their inputs tied. The stage took 31 minutes at 4
+threads, one pin-access retry included. ``signoff`` then gave SIGNOFF PASS
+with 29 checks passed: no cell added, removed, resized or moved, 98 nets
+rerouted, setup at SS +17.5 ps (+18.1 before) and hold at FF +3.9 ps
+(+3.0 before). Release-1.3-2 is not a release (README), so this shows the
+stage, not a delivered fix.

@@ -49,6 +49,7 @@ count of sign-off's drc and routing checks.
    -1.3-2
    release 539b76f    GDS       +21.4  0     +2.8   0        0       14,618       2026-12-24-release-1.3.rst
    -1.3-b
+   eco-4   637d95a    ECO       +17.5  0     +3.9   --       0       14,622       2026-12-24-eco-4.rst
    ======= ========== ========= ====== ===== ====== ======== ======= ============ =========================
 
 2 Function runs

@@ -15,3 +15,19 @@ auction_scheduler,setup_slack_ns,0.056958
 auction_scheduler,synth_cells,42184
 auction_scheduler,timed_endpoints,34602
 auction_scheduler,wire_length_um,484782
+auction_scheduler-eco,bench_decision_latency_cycles,6
+auction_scheduler-eco,bench_event_interval_cycles,3
+auction_scheduler-eco,bench_start_interval_cycles,8
+auction_scheduler-eco,cell_area_um2,7146.05
+auction_scheduler-eco,core_area_um2,22937.7
+auction_scheduler-eco,die_area_um2,23610.1
+auction_scheduler-eco,excepted_endpoints,1708
+auction_scheduler-eco,exceptions,8
+auction_scheduler-eco,hold_slack_ns,0.003925
+auction_scheduler-eco,max_delays_ns,1.25
+auction_scheduler-eco,period_ns,1.25
+auction_scheduler-eco,power_mw,52.5192
+auction_scheduler-eco,setup_slack_ns,0.017452
+auction_scheduler-eco,synth_cells,42184
+auction_scheduler-eco,timed_endpoints,34706
+auction_scheduler-eco,wire_length_um,489312

@@ -31,7 +31,8 @@ is +21.4 ps at best against the target of at least +45.8 ps, hold at FF
 +2.8 ps against release 1.2's +4.47 ps, power at TT 52.499 mW against
 52.403 mW, and `check-vt-fails` stopped on a spare in both runs (fixed
 after them, commit 84290a9). These stand in `signoff/pending` (run
-release-1.3). Figures below name their runs; the rehearsal of a metal-only
+release-1.3). `runs/signoff.csv` also holds the ECO configuration's rows,
+from run eco-4. Figures below name their runs; the rehearsal of a metal-only
 fix on release-1.3-2's database is in run eco-4.
 
 ![Routed block with spares, run release-1.3-b](runs/2026-12-24-release-1.3-b.png)
@@ -96,7 +97,7 @@ Figures from runs release-1.3-b (commit 539b76f) and release-1.3-2 (commit
 | detailed routing ends with no marker by itself | 0 after pass 17 | 0 after pass 14 | met |
 | every project check and its -fails twin | check-vt-fails stopped on a spare | the same; views stopped (run record) | missed, fixed in 84290a9 (pending) |
 | spare reach 25 um per gate kind, 40 um flip-flop | 21.4 and 21.1 um | the same | met |
-| metal-only ECO rehearsal, SIGNOFF PASS with `frozen` | see run eco-4 | on this database | see run eco-4 |
+| metal-only ECO rehearsal, SIGNOFF PASS with `frozen` | -- | SIGNOFF PASS, 29 checks; 0 cells added, removed, moved or resized; 98 nets rerouted; setup +17.5 ps, hold +3.9 ps | met on release-1.3-2 (run eco-4) |
 
 Release 1.2's power from the workload is 52.35 mW at TT (`signoff`, release-1.2-2):
 44.34 mW of SRAMs (their Liberty figure, 25.3 mW, and the estimates,
@@ -132,8 +133,8 @@ Open and known weaknesses:
   (release-1.3-b, commit 539b76f, on a branch of its own), so it is not
   shown to be needed now.
 - the metal-ECO stage routes the changed nets again, and the router then
-  also rewires some neighbours: sign-off counted more rerouted nets than
-  the patch changes (run eco-4). Its paths for `untie`, `tie ... high` and
+  also rewires some neighbours: sign-off counted 98 rerouted nets where
+  the stage routed 31 (run eco-4). Its paths for `untie`, `tie ... high` and
   `use ... at` ran in the edit step only, never through routing and
   sign-off. It runs at 4 threads through a small wrapper that caps the
   flow scripts' thread count.

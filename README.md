@@ -33,7 +33,9 @@ is +21.4 ps at best against the target of at least +45.8 ps, hold at FF
 after them, commit 84290a9). These stand in `signoff/pending` (run
 release-1.3). `runs/signoff.csv` also holds the ECO configuration's rows,
 from run eco-4. Figures below name their runs; the rehearsal of a metal-only
-fix on release-1.3-2's database is in run eco-4.
+fix on release-1.3-2's database is in run eco-4. The main line after
+those runs has release-1.3-2's flow, the ECO stage and the fixed bad copy
+of `check-vt-fails`; no build of it has run to GDS yet.
 
 ![Routed block with spares, run release-1.3-b](runs/2026-12-24-release-1.3-b.png)
 
@@ -130,7 +132,8 @@ Open and known weaknesses:
   given up. The hold and power differences are not analysed.
 - the keep-out at the read-data corner (run spares-2) is in the main line,
   but with the spares the router also ended clean without it
-  (release-1.3-b, commit 539b76f, on a branch of its own), so it is not
+  (release-1.3-b, commit 539b76f, kept off the main line; it only drops the
+  keep-out from `flow/grt.tcl` and `flow/route.tcl`), so it is not
   shown to be needed now.
 - the metal-ECO stage routes the changed nets again, and the router then
   also rewires some neighbours: sign-off counted 98 rerouted nets where

@@ -5,6 +5,7 @@
 # patches", section Format.
 source flow/auction_scheduler/setup.tcl
 source flow/util.tcl
+source flow/eco_util.tcl
 set_thread_count $threads
 
 set base  [expr {[info exists ::env(ECO_BASE)]  ? $::env(ECO_BASE)  : "build/auction_scheduler/final.odb"}]
@@ -36,19 +37,6 @@ proc find_net {name} {
     set net [$block findNet [string map {[ \\[ ] \\]} $name]]
   }
   return $net
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {a b} {
-  return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}]
-}
-
-proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 proc signal_pins {inst} {

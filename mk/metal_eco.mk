@@ -13,7 +13,7 @@ ECO_STAMPS   := $(ECO_OUT)/stamps
 ECO_LOGS     := $(ECO_OUT)/logs
 
 ECO_RTL_PATCHES := $(sort $(wildcard eco/*.diff))
-ECO_SCRIPTS     := flow/metal_eco.sh flow/metal_eco.tcl flow/eco_route.tcl flow/eco_unroute.tcl \
+ECO_SCRIPTS     := flow/metal_eco.sh flow/metal_eco.tcl flow/eco_util.tcl flow/eco_route.tcl flow/eco_unroute.tcl \
                    flow/eco_drc.tcl flow/eco_pins.tcl flow/finish.tcl scripts/stream_gds.sh
 
 # Sign-off of the ECO: SIGNOFF_ECO_FLAGS=--out DIR keeps a trial's reports

@@ -6,6 +6,7 @@
 # (the patch to write). The patch has the same function as the database.
 source flow/auction_scheduler/setup.tcl
 source flow/util.tcl
+source flow/eco_util.tcl
 
 set base  [expr {[info exists ::env(ECO_BASE)]  ? $::env(ECO_BASE)  : "build/auction_scheduler/final.odb"}]
 set spef  [expr {[info exists ::env(ECO_SPEF)]  ? $::env(ECO_SPEF)  : "[file rootname $base].spef"}]
@@ -76,19 +77,6 @@ proc slack_ps {pin delay corner {relation -through}} {
 # ---------------------------------------------------------------------------
 # Helpers
 # ---------------------------------------------------------------------------
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {a b} {
-  return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}]
-}
-
-proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
 proc driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

@@ -141,6 +141,8 @@ Open and known weaknesses:
   `use ... at` ran in the edit step only, never through routing and
   sign-off. It runs at 4 threads through a small wrapper that caps the
   flow scripts' thread count.
+- the pin-access retry loops of `flow/metal_eco.sh` repeat those of
+  `flow/eco.sh` in shape; they are not yet one shared function.
 - the rehearsal's patch generator takes its register from the close
   queue; no close-sequencer register met its rules, and why was not
   looked into.

@@ -17,9 +17,9 @@ access_pins() {
 }
 
 $openroad flow/eco.tcl > "$logs/eco.log" 2>&1 || { grep -E "ERROR|Error" "$logs/eco.log"; exit 1; }
-grep -E "FLW-009[0-3]" "$logs/eco.log"
+grep -E "FLW-00(9[0-3]|8[57]|50)" "$logs/eco.log"
 if grep -q "FLW-0091" "$logs/eco.log"; then
-  cp "$OUT/route.odb" "$OUT/eco.odb"
+  cp "$OUT/eco_flavour.odb" "$OUT/eco.odb"
   ECO_DRC_REPORT="$OUT/reports/route_drc.rpt"
 else
   ECO_DRC_REPORT="$OUT/reports/eco_drc.rpt"

@@ -38,6 +38,85 @@ utl::info FLW 90 [format "routed: setup %.1f ps, hold %.1f ps, %d slew and %d ca
   $setup $hold $slew_misses $cap_misses]
 
 # ---------------------------------------------------------------------------
+# Threshold-flavour swap on the extracted figures
+# ---------------------------------------------------------------------------
+# Repair at global route works on estimates, and on the index cycle's paths
+# from load_entry to the u_index_way0 address the routed wires read 30 to
+# 35 ps slower than those estimates (runs release-1.3-2 and release-1.3-b:
+# setup +18.1 and +21.4 ps at sign-off against +29 to +30 ps at global
+# route), while the same flow had gained 22 ps there on release 1.2. Only
+# the routed extraction read here times those paths as sign-off does. A cell
+# swapped to its SLVT twin keeps its footprint, its pin shapes and every
+# wire (the kit's LVT and SLVT views differ only in the implant layers), so
+# the extraction stays valid after the swap and nothing is routed again.
+# Cells on paths under the margin are swapped; every swap is checked to be
+# such a twin, and the rows are filled again, since the fill beside a cell
+# follows its implant (flow/route.tcl).
+# pin_shapes MTERM: the layer and box of every shape of a master's pin
+proc pin_shapes {mterm} {
+  set shapes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $shapes
+}
+set flavour_swaps 0
+set swapped {}
+if {$setup < $eco_flavour_margin_ps} {
+  # The resizer's swap calls the global router's callback, which crashed
+  # (signal 11 in GlobalRouter::addDirtyNet) until the router was opened.
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_clk_routing_layer-$max_routing_layer
+  global_route -start_incremental
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+  }
+  repair_timing -setup -setup_margin $eco_flavour_margin_ps -sequence vt_swap \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      utl::error FLW 86 "the flavour swap added $name"
+    }
+    set old [dict get $masters $name]
+    set new [$inst getMaster]
+    if {$old eq $new} continue
+    if {[regsub {_75t_L$} [$old getName] _75t_SL] ne [$new getName]
+        || [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+      utl::error FLW 86 "the flavour swap made $name a [$new getName] from a [$old getName]"
+    }
+    foreach mterm [$old getMTerms] {
+      set twin [$new findMTerm [$mterm getName]]
+      if {$twin eq "NULL" || [pin_shapes $mterm] ne [pin_shapes $twin]} {
+        utl::error FLW 86 "[$new getName] and [$old getName] differ in pin [$mterm getName]"
+      }
+    }
+    incr flavour_swaps
+    dict incr swapped "[$old getName] [$new getName]"
+  }
+  foreach {pair count} $swapped {
+    utl::info FLW 85 "flavour swap: $pair, $count cells"
+  }
+  remove_fillers
+  set fill_masters {}
+  foreach cell $fill_cells {
+    lappend fill_masters $cell [regsub {_L$} $cell _SL]
+  }
+  filler_placement $fill_masters
+  global_connect
+  check_placement -verbose
+  lassign [eco_figures] setup hold slew_misses cap_misses
+  lassign [slvt_share] slvt cells
+  utl::info FLW 50 [format "SLVT cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+  utl::info FLW 87 [format "%d cells swapped to SLVT: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+    $flavour_swaps $setup $hold $slew_misses $cap_misses]
+}
+write_db $out_dir/eco_flavour.odb
+
+# ---------------------------------------------------------------------------
 # Repair with the router open
 # ---------------------------------------------------------------------------
 # The extraction here is sign-off's own, so small margins serve. Unchanged

@@ -87,6 +87,11 @@ set scan_enable_upper_fanout 8
 set slvt_max_share      0.32
 set setup_margin_ps     30
 set hold_margin_ps      10
+# Setup slack that the ECO stage's threshold-flavour swap reaches on the
+# routed database's extraction (flow/eco.tcl): the specification's setup
+# target at SS is +45.8 ps, and the flow's extraction read 1.7 to 1.8 ps
+# below sign-off's on runs release-1.3-2 and release-1.3-b.
+set eco_flavour_margin_ps 60
 
 # ---------------------------------------------------------------------------
 # Spare cells

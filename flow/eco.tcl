@@ -49,9 +49,16 @@ utl::info FLW 90 [format "routed: setup %.1f ps, hold %.1f ps, %d slew and %d ca
 # swapped to its SLVT twin keeps its footprint, its pin shapes and every
 # wire (the kit's LVT and SLVT views differ only in the implant layers), so
 # the extraction stays valid after the swap and nothing is routed again.
-# Cells on paths under the margin are swapped; every swap is checked to be
-# such a twin, and the rows are filled again, since the fill beside a cell
-# follows its implant (flow/route.tcl).
+#
+# While the worst path is under the margin, every LVT cell on it becomes its
+# SLVT twin. The swap is the database's own (dbInst swapMaster): the
+# resizer's flavour move (repair_timing -sequence vt_swap) left the nets of
+# the 23 cells that it swapped on run release-1.3-b's database without
+# wires and timed them on estimates. Each twin is checked for footprint and
+# pin shapes, the wire of every signal net is checked to be unchanged, and
+# the rows are filled again, since the fill beside a cell follows its
+# implant (flow/route.tcl).
+
 # pin_shapes MTERM: the layer and box of every shape of a master's pin
 proc pin_shapes {mterm} {
   set shapes {}
@@ -62,40 +69,86 @@ proc pin_shapes {mterm} {
   }
   return $shapes
 }
+
+# slvt_twin MASTER: the SLVT master with MASTER's footprint and pins, or ""
+# for a master that is not LVT or has no twin. A twin of another footprint
+# or other pins stops the stage.
+proc slvt_twin {master} {
+  set name [$master getName]
+  if {![string match *_75t_L $name]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster [regsub {_75t_L$} $name _75t_SL]]
+  if {$twin eq "NULL"} {
+    return ""
+  }
+  if {[$master getWidth] != [$twin getWidth] || [$master getHeight] != [$twin getHeight]} {
+    utl::error FLW 86 "[$twin getName] differs from $name in size"
+  }
+  foreach mterm [$master getMTerms] {
+    set other [$twin findMTerm [$mterm getName]]
+    if {$other eq "NULL" || [pin_shapes $mterm] ne [pin_shapes $other]} {
+      utl::error FLW 86 "[$twin getName] differs from $name in pin [$mterm getName]"
+    }
+  }
+  return $twin
+}
+
+# wire_lengths: the routed length of every signal net with a wire, by name
+proc wire_lengths {} {
+  set lengths {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set lengths [$net getName] [$wire length]
+    }
+  }
+  return $lengths
+}
+
 set flavour_swaps 0
 set swapped {}
 if {$setup < $eco_flavour_margin_ps} {
-  # The resizer's swap calls the global router's callback, which crashed
-  # (signal 11 in GlobalRouter::addDirtyNet) until the router was opened.
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-    -clock $min_clk_routing_layer-$max_routing_layer
-  global_route -start_incremental
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [$inst getMaster]
+  set wires_before [wire_lengths]
+  while 1 {
+    set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    set worst [expr {[$path_end slack] * 1e12}]
+    if {$worst >= $eco_flavour_margin_ps} break
+    set swaps 0
+    foreach pin [[$path_end path] pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} continue
+      set inst [sta::sta_to_db_inst [lindex $cell 0]]
+      if {[$inst isDoNotTouch]} continue
+      set old [$inst getMaster]
+      set twin [slvt_twin $old]
+      if {$twin eq ""} continue
+      $inst swapMaster $twin
+      incr swaps
+      incr flavour_swaps
+      dict incr swapped "[$old getName] [$twin getName]"
+    }
+    if {$swaps == 0} {
+      utl::warn FLW 88 [format "worst path at %.1f ps has no LVT cell left to swap, to [get_full_name [[$path_end path] pin]]" $worst]
+      break
+    }
   }
-  repair_timing -setup -setup_margin $eco_flavour_margin_ps -sequence vt_swap \
-    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-      utl::error FLW 86 "the flavour swap added $name"
-    }
-    set old [dict get $masters $name]
-    set new [$inst getMaster]
-    if {$old eq $new} continue
-    if {[regsub {_75t_L$} [$old getName] _75t_SL] ne [$new getName]
-        || [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-      utl::error FLW 86 "the flavour swap made $name a [$new getName] from a [$old getName]"
-    }
-    foreach mterm [$old getMTerms] {
-      set twin [$new findMTerm [$mterm getName]]
-      if {$twin eq "NULL" || [pin_shapes $mterm] ne [pin_shapes $twin]} {
-        utl::error FLW 86 "[$new getName] and [$old getName] differ in pin [$mterm getName]"
+  set wires_after [wire_lengths]
+  if {$wires_after ne $wires_before} {
+    set changed_nets {}
+    dict for {name length} $wires_before {
+      if {![dict exists $wires_after $name] || [dict get $wires_after $name] != $length} {
+        lappend changed_nets $name
       }
     }
-    incr flavour_swaps
-    dict incr swapped "[$old getName] [$new getName]"
+    dict for {name length} $wires_after {
+      if {![dict exists $wires_before $name]} {
+        lappend changed_nets $name
+      }
+    }
+    utl::error FLW 86 "the flavour swap changed the wires of [llength $changed_nets] signal nets,\
+      for example [lrange $changed_nets 0 4]"
   }
   foreach {pair count} $swapped {
     utl::info FLW 85 "flavour swap: $pair, $count cells"

@@ -17,7 +17,7 @@ access_pins() {
 }
 
 $openroad flow/eco.tcl > "$logs/eco.log" 2>&1 || { grep -E "ERROR|Error" "$logs/eco.log"; exit 1; }
-grep -E "FLW-00(9[0-3]|8[57]|50)" "$logs/eco.log"
+grep -E "FLW-00(9[0-3]|8[78]|50)" "$logs/eco.log"
 if grep -q "FLW-0091" "$logs/eco.log"; then
   cp "$OUT/eco_flavour.odb" "$OUT/eco.odb"
   ECO_DRC_REPORT="$OUT/reports/route_drc.rpt"

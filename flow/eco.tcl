@@ -50,14 +50,25 @@ utl::info FLW 90 [format "routed: setup %.1f ps, hold %.1f ps, %d slew and %d ca
 # wire (the kit's LVT and SLVT views differ only in the implant layers), so
 # the extraction stays valid after the swap and nothing is routed again.
 #
-# While the worst path is under the margin, every LVT cell on it becomes its
-# SLVT twin. The swap is the database's own (dbInst swapMaster): the
-# resizer's flavour move (repair_timing -sequence vt_swap) left the nets of
-# the 23 cells that it swapped on run release-1.3-b's database without
-# wires and timed them on estimates. Each twin is checked for footprint and
-# pin shapes, the wire of every signal net is checked to be unchanged, and
-# the rows are filled again, since the fill beside a cell follows its
-# implant (flow/route.tcl).
+# The step has two parts, on the same extraction:
+# 1. Dummy loads of the clock tree (cells on a clock net whose outputs are
+#    all open) become LVT: they serve only their input capacitance, and
+#    SLVT ones drew 0.058 mW more at TT on run release-1.3-3's database with
+#    setup and hold unchanged to 0.1 ps (run power-1).
+# 2. While the worst path is under the margin, every LVT cell on it becomes
+#    its SLVT twin.
+# Data-path SLVT cells with slack to spare were also put back to LVT in a
+# trial on run release-1.3-3's database (375 cells, 0.011 mW at TT), but
+# the session then read +60.9 ps where a fresh session on the database that
+# it wrote read +50.9 ps on an input path; that part is left out until the
+# difference is understood (run power-1).
+#
+# Each swap is the database's own (dbInst swapMaster): the resizer's flavour
+# move (repair_timing -sequence vt_swap) left the nets of the 23 cells that
+# it swapped on run release-1.3-b's database without wires and timed them
+# on estimates. Each twin is checked for footprint and pin shapes, the wire
+# of every signal net is checked to be unchanged, and the rows are filled
+# again, since the fill beside a cell follows its implant (flow/route.tcl).
 
 # pin_shapes MTERM: the layer and box of every shape of a master's pin
 proc pin_shapes {mterm} {
@@ -70,15 +81,15 @@ proc pin_shapes {mterm} {
   return $shapes
 }
 
-# slvt_twin MASTER: the SLVT master with MASTER's footprint and pins, or ""
-# for a master that is not LVT or has no twin. A twin of another footprint
-# or other pins stops the stage.
-proc slvt_twin {master} {
+# flavour_twin MASTER FROM TO: the master of flavour TO (L or SL) with
+# MASTER's footprint and pins, or "" for a master not of flavour FROM or
+# without a twin. A twin of another footprint or other pins stops the stage.
+proc flavour_twin {master from to} {
   set name [$master getName]
-  if {![string match *_75t_L $name]} {
+  if {![string match *_75t_$from $name]} {
     return ""
   }
-  set twin [[ord::get_db] findMaster [regsub {_75t_L$} $name _75t_SL]]
+  set twin [[ord::get_db] findMaster [regsub "_75t_$from\$" $name _75t_$to]]
   if {$twin eq "NULL"} {
     return ""
   }
@@ -94,6 +105,46 @@ proc slvt_twin {master} {
   return $twin
 }
 
+# on_clock_net INST: whether any pin of INST is on a clock net
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# dummy_load INST: whether INST is on a clock net with every output open
+proc dummy_load {inst} {
+  if {![on_clock_net $inst]} {
+    return 0
+  }
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {[$iterm getNet] ne "NULL"} {
+        return 0
+      }
+      incr outputs
+    }
+  }
+  return [expr {$outputs > 0}]
+}
+
+# path_insts PATH_END: the database instances on a timing path
+proc path_insts {path_end} {
+  set insts {}
+  foreach pin [[$path_end path] pins] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne ""} {
+      lappend insts [sta::sta_to_db_inst [lindex $cell 0]]
+    }
+  }
+  return $insts
+}
+
 # wire_lengths: the routed length of every signal net with a wire, by name
 proc wire_lengths {} {
   set lengths {}
@@ -107,52 +158,74 @@ proc wire_lengths {} {
   return $lengths
 }
 
-set flavour_swaps 0
+set wires_before [wire_lengths]
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# 1. Dummy loads to LVT
+set loads 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] || ![dummy_load $inst]} continue
+  set twin [flavour_twin [$inst getMaster] SL L]
+  if {$twin ne ""} {
+    $inst swapMaster $twin
+    incr loads
+  }
+}
+
+# 2. LVT cells of the worst paths to SLVT
+set sped {}
+while 1 {
+  set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  set worst [expr {[$path_end slack] * 1e12}]
+  if {$worst >= $eco_flavour_margin_ps} break
+  set swaps 0
+  foreach inst [path_insts $path_end] {
+    if {[$inst isDoNotTouch]} continue
+    set twin [flavour_twin [$inst getMaster] L SL]
+    if {$twin eq ""} continue
+    $inst swapMaster $twin
+    dict set sped [$inst getName] 1
+    incr swaps
+  }
+  if {$swaps == 0} {
+    utl::warn FLW 88 [format "worst path at %.1f ps has no LVT cell left to swap, to [get_full_name [[$path_end path] pin]]" $worst]
+    break
+  }
+}
+
+set wires_after [wire_lengths]
+if {$wires_after ne $wires_before} {
+  set changed_nets {}
+  dict for {name length} $wires_before {
+    if {![dict exists $wires_after $name] || [dict get $wires_after $name] != $length} {
+      lappend changed_nets $name
+    }
+  }
+  dict for {name length} $wires_after {
+    if {![dict exists $wires_before $name]} {
+      lappend changed_nets $name
+    }
+  }
+  utl::error FLW 86 "the flavour swap changed the wires of [llength $changed_nets] signal nets,\
+    for example [lrange $changed_nets 0 4]"
+}
 set swapped {}
-if {$setup < $eco_flavour_margin_ps} {
-  set wires_before [wire_lengths]
-  while 1 {
-    set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
-    set worst [expr {[$path_end slack] * 1e12}]
-    if {$worst >= $eco_flavour_margin_ps} break
-    set swaps 0
-    foreach pin [[$path_end path] pins] {
-      set cell [get_cells -quiet -of_objects $pin]
-      if {$cell eq ""} continue
-      set inst [sta::sta_to_db_inst [lindex $cell 0]]
-      if {[$inst isDoNotTouch]} continue
-      set old [$inst getMaster]
-      set twin [slvt_twin $old]
-      if {$twin eq ""} continue
-      $inst swapMaster $twin
-      incr swaps
-      incr flavour_swaps
-      dict incr swapped "[$old getName] [$twin getName]"
-    }
-    if {$swaps == 0} {
-      utl::warn FLW 88 [format "worst path at %.1f ps has no LVT cell left to swap, to [get_full_name [[$path_end path] pin]]" $worst]
-      break
-    }
+set flavour_swaps 0
+foreach inst [$block getInsts] {
+  set old [dict get $masters_before [$inst getName]]
+  set new [[$inst getMaster] getName]
+  if {$old ne $new} {
+    dict incr swapped "$old $new"
+    incr flavour_swaps
   }
-  set wires_after [wire_lengths]
-  if {$wires_after ne $wires_before} {
-    set changed_nets {}
-    dict for {name length} $wires_before {
-      if {![dict exists $wires_after $name] || [dict get $wires_after $name] != $length} {
-        lappend changed_nets $name
-      }
-    }
-    dict for {name length} $wires_after {
-      if {![dict exists $wires_before $name]} {
-        lappend changed_nets $name
-      }
-    }
-    utl::error FLW 86 "the flavour swap changed the wires of [llength $changed_nets] signal nets,\
-      for example [lrange $changed_nets 0 4]"
-  }
-  foreach {pair count} $swapped {
-    utl::info FLW 85 "flavour swap: $pair, $count cells"
-  }
+}
+foreach {pair count} $swapped {
+  utl::info FLW 85 "flavour swap: $pair, $count cells"
+}
+if {$flavour_swaps} {
   remove_fillers
   set fill_masters {}
   foreach cell $fill_cells {
@@ -161,12 +234,12 @@ if {$setup < $eco_flavour_margin_ps} {
   filler_placement $fill_masters
   global_connect
   check_placement -verbose
-  lassign [eco_figures] setup hold slew_misses cap_misses
-  lassign [slvt_share] slvt cells
-  utl::info FLW 50 [format "SLVT cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
-  utl::info FLW 87 [format "%d cells swapped to SLVT: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
-    $flavour_swaps $setup $hold $slew_misses $cap_misses]
 }
+lassign [eco_figures] setup hold slew_misses cap_misses
+lassign [slvt_share] slvt cells
+utl::info FLW 50 [format "SLVT cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+utl::info FLW 87 [format "flavours: %d dummy loads to LVT, %d cells to SLVT; setup %.1f ps, hold %.1f ps,\
+  %d slew and %d capacitance misses" $loads [dict size $sped] $setup $hold $slew_misses $cap_misses]
 write_db $out_dir/eco_flavour.odb
 
 # ---------------------------------------------------------------------------

@@ -23,10 +23,12 @@ same netlist, outline, macro places, pins and bumps as release 1.1
 by run eco-2), a stronger M8 and M9 mesh (section 9), and a placement and
 tree that differ slightly. The clock trees below and the drop and power of
 section 9 are given for release 1.2; the pin and port-budget tables are
-route-3's, which release 1.2 keeps. Release 1.3 adds spare cells in the
-base layers (section 13) and is not yet a release: its two clean builds
-passed sign-off but missed the setup and power targets (README, run
-release-1.3), so release 1.2 stays the layout to integrate.
+route-3's, which release 1.2 keeps. Release 1.3 (commit 8dbcb48, run
+release-1.3-4) is signed off and is now the layout to integrate. It keeps
+release 1.2's netlist, outline, macro places, pins, bumps and supply grid,
+adds 672 spare cells in the base layers (section 13), and swaps threshold
+flavours after routing (the tree's dummy loads to LVT, the LVT cells of
+paths under 60 ps to SLVT). Its figures are in section 15.
 
 2 Outline and pins
 ==================
@@ -238,8 +240,9 @@ clock gates 0.06), registers 2.18 mW, logic 3.30 mW, SRAMs 25.3 + 19.0 mW.
 The cells leak 0.17 mW at TT and 1.32 mW at SS 100 C; the SRAM views give
 leakage only at TT (0.13 mW each).
 
-The chip should budget the sign-off figure, 52.3 mW a copy at TT, which is
-also the power at which the drop is signed off. It counts each SRAM's
+The chip should budget the sign-off figure, 52.3 mW a copy at TT for
+release 1.2 and 52.46 mW for release 1.3 (section 15), which is also the
+power at which the drop is signed off. It counts each SRAM's
 Liberty power and the requirements' estimate, and so holds if the estimate
 is read as the SRAMs' whole power (then 27 mW a copy) or as an addition to
 the views' own figure. The SRAMs set the block's power: the clock tree,
@@ -372,12 +375,39 @@ skew is then judged by the fix's own sign-off.
 14 ECO rehearsal
 ================
 
-The stage was rehearsed on the final database of run release-1.3-2 with
-the function unchanged (run eco-4). A register of the close queue and the
-8 gates of its D cone were built again on 12 spares, and the replaced
-cells stay in place with their inputs tied. The stage took 31 minutes at 4
-threads, one pin-access retry included. ``signoff`` then gave SIGNOFF PASS
-with 29 checks passed: no cell added, removed, resized or moved, 98 nets
-rerouted, setup at SS +17.5 ps (+18.1 before) and hold at FF +3.9 ps
-(+3.0 before). Release-1.3-2 is not a release (README), so this shows the
-stage, not a delivered fix.
+The stage was rehearsed with the function unchanged, first on the final
+database of run release-1.3-2 (run eco-4), then on the release's own (run
+eco-6). Each time a register of the close queue and the 8 gates of its D
+cone were built again on 12 spares, and the replaced cells stay in place
+with their inputs tied. On the release database ECO6_TEXT
+
+15 Release 1.3 figures
+======================
+
+Run release-1.3-4 (commit 8dbcb48), ``signoff``'s figures unless named.
+
+.. table:: Release 1.3 against release 1.2
+
+   ============================= ============= =============
+   Figure                        release 1.3   release 1.2
+   ============================= ============= =============
+   setup at SS / TT / FF ps      REL_SETUP     +57.0 / +209.0 / +290.8
+   hold at SS / TT / FF ps       REL_HOLD      +14.9 / +8.7 / +4.47
+   power at TT mW                REL_POWER     52.35
+   drop VDD / VSS (sign-off, TT) REL_DROP     0.903% / 1.147%
+   drop VDD / VSS at SS (project) REL_DROPSS  1.10% / 1.41%
+   clock-pin slew ps             REL_SLEW      37.2
+   clk skew / insertion at SS ps REL_SKEW      64.0 / 383.2
+   SLVT share                    REL_SLVT      6.4%
+   placed cells                  50,960        50,296
+   ============================= ============= =============
+
+Hold at FF is set by the scan link between two spare flops
+(``spare_c31_dff_0`` to ``spare_c33_dff_0``); the design's own registers
+hold +8.8 ps or more there. The block's power at TT is 0.11 mW above
+release 1.2's; the spares account for it: their cells draw 0.053 mW and
+their flops' share of the clock tree 0.113 mW, less the 0.058 mW that the
+tree's dummy loads in LVT save (run power-1). The chip should budget the
+sign-off figure above for each copy. A metal-only fix changes none of
+these figures but the timing and power of the nets it touches, which its
+own sign-off gives.

@@ -586,14 +586,19 @@ channel, so its pair is c32 and c33 there.
 
 On the final database every logic cell is within 21.4 um of a spare of
 each gate kind and within 21.1 um of a spare flip-flop (``check-spares``,
-run release-1.3-b). The spares take 87.9 um2, 1.25% of the logic cells'
+runs release-1.3-b and release-1.3-4). The spares take 87.9 um2, 1.25% of the logic cells'
 area and 1.34% of their count (50,208), and raise the placed utilization
 of the core from 62.9% to 63.7%. Their own power on the workload is
 0.053 mW at TT and 0.049 mW at SS, of which leakage is 0.0007 mW at TT and
-0.0060 mW at SS (100 C). The block's power at TT rose from 52.35 to
-52.50 mW, more than the spares' own figure; the tree's buffers and wire
-for the 52 spare flip-flops are not in that figure, and the rest is not
-analysed (README).
+0.0060 mW at SS (100 C). Their flip-flops are clocked, so part of the
+clock tree's power is theirs too: charged to the clock pins that each tree
+cell drives, in equal parts, it is 0.112 mW at TT, 0.048 mW of it in 7
+cells that clock spare flops only (``scripts/spare_clock_power.tcl``, run
+flavour-1; 0.113 mW on release 1.3's database, run power-1). The block's
+power at TT rose from 52.35 mW (release 1.2) to 52.52 mW before the tree's
+dummy loads went to LVT and to 52.46 mW after (runs release-1.3-3 and
+release-1.3-4), the spares' cells and their clock share together being
+0.166 mW.
 
 9 Power
 =======
@@ -800,6 +805,24 @@ sign-off from the register nearest the tree's mean arrival, and the routed
 tree moved capturing registers by up to 26 ps against it, so the flow
 alone asks inputs for 30 ps of hold. Slew and capacitance keep 20% in hand
 after the tree.
+
+Repair at global route still sizes on estimates, and which paths come out
+short after routing changes from build to build: with the spares in, the
+paths from ``load_entry`` registers to the address of ``u_index_way0``
+lost 30 to 35 ps from global route to extraction (runs release-1.3-2 and
+release-1.3-b, +18.1 and +21.4 ps at sign-off), in cells left one size
+small and in LVT. The ECO stage therefore reads the routed extraction and,
+while the worst setup path is under 60 ps, makes every LVT cell on it its
+SLVT twin (``flow/eco.tcl``). Before that it makes the clock tree's dummy
+loads LVT, since they serve only their input capacitance (0.058 mW less at
+TT, run power-1). The kit's twins have the same footprint and
+pin shapes, so no wire changes and the extraction stays valid; the stage
+checks both, and fills the rows again, since fill follows the implant of
+its neighbours. The margin keeps sign-off's setup at SS above the target of
++45.8 ps, where the flow's extraction read 1.7 to 1.8 ps below sign-off's.
+On release-1.3-b's routed database it swapped 61 cells and gave +62.2 ps
+at sign-off (run flavour-1); in release 1.3 it swapped 518 dummy loads and
+56 cells (run release-1.3-4).
 
 10.8 Scan enable tree
 ---------------------

@@ -50,6 +50,12 @@ count of sign-off's drc and routing checks.
    release 539b76f    GDS       +21.4  0     +2.8   0        0       14,618       2026-12-24-release-1.3.rst
    -1.3-b
    eco-4   637d95a    ECO       +17.5  0     +3.9   --       0       14,622       2026-12-24-eco-4.rst
+   flavour a525b03,   ECO       +62.2  0     +2.8   --       0       14,618       2026-12-24-flavour-1.rst
+   -1      0e051ab                                           
+   release 0e051ab    GDS       +62.6  0     +3.0   0        0       14,622       2026-12-24-release-1.3-3.rst
+   -1.3-3
+   power-1 0e051ab    ECO       --     --    --     --       --      --           2026-12-24-power-1.rst
+   eco-5   0e051ab    ECO       +62.0  0     +3.9   --       0       14,622       2026-12-24-eco-5.rst
    ======= ========== ========= ====== ===== ====== ======== ======= ============ =========================
 
 2 Function runs

@@ -379,7 +379,13 @@ The stage was rehearsed with the function unchanged, first on the final
 database of run release-1.3-2 (run eco-4), then on the release's own (run
 eco-6). Each time a register of the close queue and the 8 gates of its D
 cone were built again on 12 spares, and the replaced cells stay in place
-with their inputs tied. On the release database ECO6_TEXT
+with their inputs tied. On the release database the stage took 31
+minutes at 4 threads, one pin-access retry included, and ``signoff`` gave
+SIGNOFF PASS with 29 checks passed, ``frozen`` among them: no cell added,
+removed, resized or moved, 116 nets with other wires and 3 new ones,
+setup at SS +62.8 ps (+62.7 before) and hold at FF +3.87 ps (+2.95
+before). That rehearsal is a proof of the stage on the delivered layout,
+not a delivered fix.
 
 15 Release 1.3 figures
 ======================
@@ -388,23 +394,24 @@ Run release-1.3-4 (commit 8dbcb48), ``signoff``'s figures unless named.
 
 .. table:: Release 1.3 against release 1.2
 
-   ============================= ============= =============
-   Figure                        release 1.3   release 1.2
-   ============================= ============= =============
-   setup at SS / TT / FF ps      REL_SETUP     +57.0 / +209.0 / +290.8
-   hold at SS / TT / FF ps       REL_HOLD      +14.9 / +8.7 / +4.47
-   power at TT mW                REL_POWER     52.35
-   drop VDD / VSS (sign-off, TT) REL_DROP     0.903% / 1.147%
-   drop VDD / VSS at SS (project) REL_DROPSS  1.10% / 1.41%
-   clock-pin slew ps             REL_SLEW      37.2
-   clk skew / insertion at SS ps REL_SKEW      64.0 / 383.2
-   SLVT share                    REL_SLVT      6.4%
-   placed cells                  50,960        50,296
-   ============================= ============= =============
+   ============================== ======================= =======================
+   Figure                         release 1.3             release 1.2
+   ============================== ======================= =======================
+   setup at SS / TT / FF ps       +62.7 / +209.0 / +290.0 +57.0 / +209.0 / +290.8
+   hold at SS / TT / FF ps        +29.8 / +16.0 / +2.95   +14.9 / +8.7 / +4.47
+   power at TT mW                 52.463                  52.35
+   drop VDD / VSS (sign-off, TT)  0.903% / 1.148%         0.903% / 1.147%
+   drop VDD / VSS at SS (project) 1.10% / 1.41%           1.10% / 1.41%
+   clock-pin slew ps              48.4                    37.2
+   clk skew / insertion at SS ps  57.9 / 372.8            64.0 / 383.2
+   port skew at SS ps             21.4                    16.9
+   SLVT share                     5.6%                    6.4%
+   placed cells                   50,960                  50,296
+   ============================== ======================= =======================
 
 Hold at FF is set by the scan link between two spare flops
 (``spare_c31_dff_0`` to ``spare_c33_dff_0``); the design's own registers
-hold +8.8 ps or more there. The block's power at TT is 0.11 mW above
+hold +8.87 ps or more there. The block's power at TT is 0.11 mW above
 release 1.2's; the spares account for it: their cells draw 0.053 mW and
 their flops' share of the clock tree 0.113 mW, less the 0.058 mW that the
 tree's dummy loads in LVT save (run power-1). The chip should budget the

@@ -1,9 +1,9 @@
 # ---------------------------------------------------------------------------
 # rehearsal.patch: one control cone rebuilt on spare cells
 # ---------------------------------------------------------------------------
-# Written by scripts/eco_rehearsal.tcl from /var/cache/gaylussite-ausch/rel13_2/auction_scheduler/final.odb
+# Written by scripts/eco_rehearsal.tcl from build/auction_scheduler/final.odb
 # (113855 instances), timing with extracted (final.spef).
-# Register u_close_queue.g_bank\[1\].lane\[1\] (SDFHx1_ASAP7_75t_L): setup 593.6 ps at SS, hold 74.5 ps at FF on D.
+# Register u_close_queue.g_bank\[1\].lane\[1\] (SDFHx1_ASAP7_75t_L): setup 593.7 ps at SS, hold 74.5 ps at FF on D.
 # The register and 8 gates of its D cone are built again on spares;
 # the replaced cells stay in place, disconnected. Function unchanged.
 

@@ -76,21 +76,21 @@ rows). The figures against release-1.3-b:
 
 .. table:: flavour-1 against release-1.3-b
 
-   ============================= ============= =============
-   Figure                        flavour-1     release-1.3-b
-   ============================= ============= =============
-   setup at SS ps                +62.2         +21.4
-   setup at TT ps                +210.3        +210.3
-   setup at FF ps                +291.1        +291.1
-   hold at SS ps                 +25.5         +25.5
-   hold at TT ps                 +15.0         +15.0
-   hold at FF ps                 +2.8          +2.8
-   power at TT mW                52.503        52.499
-   drop VDD / VSS (sign-off)     0.903% / 1.148% the same
-   clock-pin slew ps             36.7          36.7
-   SLVT share                    6.6%          6.5%
-   wire um                       the same      486,795
-   ============================= ============= =============
+   ========================= =============== ===============
+   Figure                    flavour-1       release-1.3-b
+   ========================= =============== ===============
+   setup at SS ps            +62.2           +21.4
+   setup at TT ps            +210.3          +210.3
+   setup at FF ps            +291.1          +291.1
+   hold at SS ps             +25.5           +25.5
+   hold at TT ps             +15.0           +15.0
+   hold at FF ps             +2.8            +2.8
+   power at TT mW            52.503          52.499
+   drop VDD / VSS (sign-off) 0.903% / 1.148% 0.903% / 1.148%
+   clock-pin slew ps         36.7            36.7
+   SLVT share                6.6%            6.5%
+   wire um                   4.8679e+05      4.8679e+05
+   ========================= =============== ===============
 
 The worst setup path at SS is now ``u_wheel.u_sram/rd_out[10]`` to
 ``u_context_bank0_a.u_sram/addr_in[3]`` at +62.2 ps.

@@ -55,26 +55,21 @@ so emptied the first run's reports there; the first run's log is kept in
 
 .. table:: release-1.3-3 against release-1.2-2
 
-   ============================= ============= =============
-   Figure                        release-1.3-3 release-1.2-2
-   ============================= ============= =============
-   setup at SS ps                +62.6         +57.0
-   setup at TT ps                +209.3        +209.0
-   setup at FF ps                +290.0        +290.8
-   hold at SS ps                 +29.8         +14.9
-   hold at TT ps                 +16.0         +8.7
-   hold at FF ps                 +3.0          +4.47
-   power at TT mW                52.522        52.35
-   drop VDD / VSS (sign-off)     0.904% / 1.149% 0.903% / 1.147%
-   drop VDD / VSS at SS (project) 1.10% / 1.41% 1.10% / 1.41%
-   clock-pin slew ps             48.4          37.2
-   clk skew at SS ps (project)   57.7          64.0
-   clk insertion at SS ps        372.9         383.2
-   port skew at SS ps            21.2          16.9
-   SLVT share                    6.7%          6.4%
-   cell area um2                 7,146.1       7,052.2
-   wire um                       4.8903e+05    484,782
-   ============================= ============= =============
+   ============================== ======================= =======================
+   Figure                         release-1.3-3           release-1.2-2
+   ============================== ======================= =======================
+   setup at SS / TT / FF ps       +62.6 / +209.3 / +290.0 +57.0 / +209.0 / +290.8
+   hold at SS / TT / FF ps        +29.8 / +16.0 / +3.0    +14.9 / +8.7 / +4.47
+   power at TT mW                 52.522                  52.35
+   drop VDD / VSS (sign-off)      0.904% / 1.149%         0.903% / 1.147%
+   drop VDD / VSS at SS (project) 1.10% / 1.41%           1.10% / 1.41%
+   clock-pin slew ps              48.4                    37.2
+   clk skew / insertion at SS ps  57.7 / 372.9            64.0 / 383.2
+   port skew at SS ps             21.2                    16.9
+   SLVT share                     6.7%                    6.4%
+   cell area um2                  7,146.1                 7,052.2
+   wire um                        489,031                 484,782
+   ============================== ======================= =======================
 
 The worst setup path at SS runs from ``load_entry[1]`` to the address of
 ``u_index_way0``, +62.6 ps. The worst hold path at FF is the scan link

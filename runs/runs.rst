@@ -56,6 +56,9 @@ count of sign-off's drc and routing checks.
    -1.3-3
    power-1 0e051ab    ECO       --     --    --     --       --      --           2026-12-24-power-1.rst
    eco-5   0e051ab    ECO       +62.0  0     +3.9   --       0       14,622       2026-12-24-eco-5.rst
+   release 8dbcb48    GDS       +62.7  0     +2.95  0        0       14,622       2026-12-24-release-1.3-4.rst
+   -1.3-4
+   eco-6   8dbcb48    ECO       +62.8  0     +3.9   --       0       14,622       2026-12-24-eco-6.rst
    ======= ========== ========= ====== ===== ====== ======== ======= ============ =========================
 
 2 Function runs

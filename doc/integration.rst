@@ -414,7 +414,12 @@ Hold at FF is set by the scan link between two spare flops
 hold +8.87 ps or more there. The block's power at TT is 0.11 mW above
 release 1.2's; the spares account for it: their cells draw 0.053 mW and
 their flops' share of the clock tree 0.113 mW, less the 0.058 mW that the
-tree's dummy loads in LVT save (run power-1). The chip should budget the
+tree's dummy loads in LVT save (run power-1). Release 1.3 meets its power
+target with the spare flops' clock share counted as the spares' own; read
+as the spare cells alone, the bar would be 52.400 mW and the release is
+0.063 mW over it. Three flavour trials on the routed database reached
+about 52.45 mW at best; the rest lies in the clock tree, which is SLVT for
+the insertion and hold limits (run power-1). The chip should budget the
 sign-off figure above for each copy. A metal-only fix changes none of
 these figures but the timing and power of the nets it touches, which its
 own sign-off gives.

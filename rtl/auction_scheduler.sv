@@ -193,7 +193,6 @@ module auction_scheduler #(
   logic             start_reissue;
   logic             admit_valid;
   logic [9:0]       admit_auction;
-  logic             operation_done;
   logic             push_valid;
   logic             push_append;
   logic [2:0]       push_count;
@@ -206,9 +205,8 @@ module auction_scheduler #(
   logic [15:0]      tbase_tick;
   logic [15:0]      walker_tick;
   logic             time_backward_pulse;
-  logic             wheel_room_one;
-  logic             wheel_room_two;
-  logic             wheel_room_next;
+  logic             wheel_room_side;
+  logic             wheel_room_unlink;
   logic             expiry_valid;
   logic [9:0]       expiry_auction;
   logic [27:0]      expiry_series;
@@ -264,7 +262,7 @@ module auction_scheduler #(
     .phase                (phase),
     .clear_busy           (clear_busy),
     .room_event           (room_event),
-    .wheel_room           (wheel_room_next),
+    .wheel_room           (wheel_room_unlink),
     .book_evt_valid       (book_evt_valid),
     .book_evt_ready       (book_evt_ready),
     .book_evt_data        (book_evt_data),
@@ -336,8 +334,7 @@ module auction_scheduler #(
     .room_event           (room_event),
     .room_both            (room_both),
     .reserve_expiry       (reserve_expiry),
-    .wheel_room_one       (wheel_room_one),
-    .wheel_room_two       (wheel_room_two),
+    .wheel_room           (wheel_room_side),
     .wheel_reserve        (wheel_reserve),
     .index_room           (index_room),
     .side_read            (side_read),
@@ -477,7 +474,6 @@ module auction_scheduler #(
     .start_reissue        (start_reissue),
     .admit_valid          (admit_valid),
     .admit_auction        (admit_auction),
-    .operation_done       (operation_done),
     .push_valid           (push_valid),
     .push_append          (push_append),
     .push_count           (push_count),
@@ -497,18 +493,16 @@ module auction_scheduler #(
     .tbase_tick          (tbase_tick),
     .walker_tick         (walker_tick),
     .time_backward_pulse (time_backward_pulse),
-    .operation_done      (operation_done),
+    .start_finished      (start_done || start_reissue),
     .push_valid          (push_valid),
     .push_append         (push_append),
     .push_count          (push_count),
     .push_auction        (push_auction),
     .push_series         (push_series),
     .push_expiry         (push_expiry),
-    .reserve_event       (reserve_event),
-    .reserve_side        (wheel_reserve),
-    .room_one            (wheel_room_one),
-    .room_two            (wheel_room_two),
-    .room_next           (wheel_room_next),
+    .reserve_start       (wheel_reserve),
+    .room_side           (wheel_room_side),
+    .room_unlink         (wheel_room_unlink),
     .expiry_valid        (expiry_valid),
     .expiry_auction      (expiry_auction),
     .expiry_series       (expiry_series),

@@ -85,7 +85,6 @@ module evaluator (
   output logic [9:0]       admit_auction,
 
   // wheel work
-  output logic             operation_done,
   output logic             push_valid,
   output logic             push_append,
   output logic [2:0]       push_count,
@@ -591,7 +590,6 @@ module evaluator (
   assign admit_auction        = result_auction;
 
   // wheel work: an append, or the unlinks of the closes
-  assign operation_done = result_fresh;
   assign push_valid     = result_fresh && (result_admit || (result_close_count != 3'd0));
   assign push_append    = result_admit;
   assign push_count     = result_admit ? 3'd1 : result_close_count;

@@ -36,8 +36,7 @@ module side_lane (
   input  logic            room_event,
   input  logic            room_both,
   output logic            reserve_expiry,
-  input  logic            wheel_room_one,
-  input  logic            wheel_room_two,
+  input  logic            wheel_room,
   output logic            wheel_reserve,
   input  logic            index_room,
 
@@ -127,9 +126,7 @@ module side_lane (
   // Issue, one side operation a round
   // ---------------------------------------------------------------------------
 
-  // an event that may transfer in this cycle takes its room first
-  assign can_issue     = (phase == 2'd0) && !clear_busy && index_room
-                      && (book_evt_ready ? wheel_room_two : wheel_room_one);
+  assign can_issue     = (phase == 2'd0) && !clear_busy && index_room && wheel_room;
   assign reissue_ready = start_busy && reissue_pending;
   assign new_ready     = !start_busy && start_valid && room_start;
   assign expiry_ready  = expiry_valid && (book_evt_ready ? room_both : room_event);
@@ -144,7 +141,7 @@ module side_lane (
   assign reserve_start  = issue_new;
   assign expiry_taken   = issue_expiry;
   assign reserve_expiry = issue_expiry;
-  assign wheel_reserve  = issue_start || issue_expiry;
+  assign wheel_reserve  = issue_start;
 
   assign side_read = issue_start || issue_expiry;
   assign side_set  = issue_expiry ? expiry_set : (reissue_ready ? held_set : start_set);

@@ -3,8 +3,10 @@
 // ---------------------------------------------------------------------------
 
 module wheel_engine #(
-  // eight list operations plus the reservations of operations in flight
-  parameter int QUEUE_DEPTH = 12
+  parameter int APPEND_DEPTH  = 4,
+  parameter int UNLINK_DEPTH  = 64,
+  // unlinks that operations accepted before a room check can still push
+  parameter int UNLINK_MARGIN = 16
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -19,7 +21,7 @@ module wheel_engine #(
   output logic             time_backward_pulse,
 
   // wheel work from the group stage
-  input  logic             operation_done,
+  input  logic             start_finished,
   input  logic             push_valid,
   input  logic             push_append,
   input  logic [2:0]       push_count,
@@ -27,12 +29,10 @@ module wheel_engine #(
   input  logic [27:0]      push_series,
   input  logic [15:0]      push_expiry,
 
-  // queue room, reserved by each operation when it is accepted or issued
-  input  logic             reserve_event,
-  input  logic             reserve_side,
-  output logic             room_one,
-  output logic             room_two,
-  output logic             room_next,
+  // queue room; a start reserves its append when it is issued
+  input  logic             reserve_start,
+  output logic             room_side,
+  output logic             room_unlink,
 
   // due auction, offered to the side lane
   output logic             expiry_valid,
@@ -61,8 +61,10 @@ module wheel_engine #(
   input  logic [3:0][63:0] link_read_data
 );
 
-  localparam int PW = $clog2(QUEUE_DEPTH);
-  localparam int CW = $clog2(QUEUE_DEPTH + 1);
+  localparam int AW  = $clog2(APPEND_DEPTH);
+  localparam int ACW = $clog2(APPEND_DEPTH + 1);
+  localparam int UW  = $clog2(UNLINK_DEPTH);
+  localparam int UCW = $clog2(UNLINK_DEPTH + 1);
 
   localparam logic [3:0] IDLE     = 4'd0;
   localparam logic [3:0] UNLINK_2 = 4'd1;
@@ -78,21 +80,31 @@ module wheel_engine #(
   logic [31:0]                     tbase_q;
   logic [31:0]                     tbase_previous;
 
-  // queue
-  logic [QUEUE_DEPTH-1:0][54:0]    queue_entry;
-  logic [QUEUE_DEPTH-1:0]          queue_clk;
-  logic [PW-1:0]                   queue_head;
-  logic [PW-1:0]                   queue_tail;
-  logic [CW-1:0]                   queue_count;
-  logic [CW-1:0]                   queue_used;
-  logic [CW-1:0]                   queue_held;
-  logic [1:0]                      member_index;
-  logic                            queue_pop;
-  logic [54:0]                     push_word;
-  logic [54:0]                     head_word;
-  logic                            head_append;
-  logic [1:0]                      head_last;
+  // append queue
+  logic [APPEND_DEPTH-1:0][53:0]   append_entry;
+  logic [APPEND_DEPTH-1:0]         append_clk;
+  logic [AW-1:0]                   append_head;
+  logic [AW-1:0]                   append_tail;
+  logic [ACW-1:0]                  append_count;
+  logic [ACW-1:0]                  append_used;
+  logic [ACW-1:0]                  append_held;
+  logic                            append_push;
+  logic                            append_pop;
+  logic [53:0]                     append_first;
+
+  // unlink queue
+  logic [UNLINK_DEPTH-1:0][9:0]    unlink_entry;
+  logic [UNLINK_DEPTH-1:0]         unlink_clk;
+  logic [UNLINK_DEPTH-1:0]         unlink_write;
+  logic [3:0][9:0]                 unlink_lane;
+  logic [UW-1:0]                   unlink_head;
+  logic [UW-1:0]                   unlink_tail;
+  logic [UCW-1:0]                  unlink_count;
+  logic                            unlink_push;
+  logic                            unlink_pop;
   logic [9:0]                      head_auction;
+  logic                            take_append;
+  logic                            work_waiting;
 
   // engine
   logic [3:0]                      state;
@@ -141,7 +153,6 @@ module wheel_engine #(
   logic [1:0]                      candidate_cancel;
   logic [1:0]                      candidate_keep;
   logic                            walker_turn;
-  logic [CW-1:0]                   appends_queued;
   logic                            walker_advance;
   logic                            due;
   logic                            more;
@@ -149,6 +160,9 @@ module wheel_engine #(
   logic [9:0]                      follow_next;
   logic [9:0]                      pass_tail;
   logic [10:0]                     pass_remaining;
+  logic                            pass_stale;
+  logic                            pass_hazard;
+  logic [31:0]                     tick_lead;
 
   // ---------------------------------------------------------------------------
   // Timebase
@@ -170,82 +184,112 @@ module wheel_engine #(
   assign walker_tick = tick[15:0];
 
   // ---------------------------------------------------------------------------
-  // Work queue: one append, or the unlinks of one decision, an entry
+  // Append queue: one admitted auction an entry
   // ---------------------------------------------------------------------------
 
-  assign push_word = push_append
-                   ? {1'b1, push_auction[0], push_series, push_expiry}
-                   : {1'b0, push_auction[0], push_auction[1], push_auction[2], push_auction[3], 12'd0, 2'(push_count - 3'd1)};
+  assign append_push = push_valid && push_append;
+  assign append_pop  = start_queue && take_append;
 
-  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : gen_queue
+  for (genvar i = 0; i < APPEND_DEPTH; i++) begin : gen_append
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      ((push_valid && (queue_tail == PW'(i))) || reset),
+      .enable      ((append_push && (append_tail == AW'(i))) || reset),
       .test_enable (scan_en),
-      .gated_clk   (queue_clk[i])
+      .gated_clk   (append_clk[i])
     );
 
-    logic [54:0] entry_q;
+    logic [53:0] entry_q;
 
-    always_ff @(posedge queue_clk[i]) begin
-      entry_q <= push_word;
+    always_ff @(posedge append_clk[i]) begin
+      entry_q <= {push_auction[0], push_series, push_expiry};
     end
 
-    assign queue_entry[i] = entry_q;
+    assign append_entry[i] = entry_q;
   end
 
-  assign head_word   = queue_entry[queue_head];
-  assign head_append = head_word[54];
-  assign head_last   = head_append ? 2'd0 : head_word[1:0];
-
-  always_comb begin
-    case (member_index)
-      2'd0:    head_auction = head_word[53:44];
-      2'd1:    head_auction = head_word[43:34];
-      2'd2:    head_auction = head_word[33:24];
-      default: head_auction = head_word[23:14];
-    endcase
-  end
-
-  assign queue_pop = start_queue && (member_index == head_last);
+  assign append_first = append_entry[append_head];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      queue_head   <= '0;
-      queue_tail   <= '0;
-      queue_count  <= '0;
-      queue_used   <= '0;
-      member_index <= 2'd0;
+      append_head  <= '0;
+      append_tail  <= '0;
+      append_count <= '0;
+      append_used  <= '0;
     end else begin
-      if (push_valid)
-        queue_tail <= (queue_tail == PW'(QUEUE_DEPTH - 1)) ? '0 : queue_tail + 1'b1;
-      if (queue_pop)
-        queue_head <= (queue_head == PW'(QUEUE_DEPTH - 1)) ? '0 : queue_head + 1'b1;
-      queue_count <= queue_count + CW'(push_valid) - CW'(queue_pop);
-      queue_used  <= queue_held - CW'(queue_pop);
-      if (queue_pop)
-        member_index <= 2'd0;
-      else if (start_queue)
-        member_index <= member_index + 2'd1;
+      if (append_push)
+        append_tail <= append_tail + 1'b1;
+      if (append_pop)
+        append_head <= append_head + 1'b1;
+      append_count <= append_count + ACW'(append_push) - ACW'(append_pop);
+      append_used  <= append_held - ACW'(append_pop);
     end
   end
 
-  assign queue_held = queue_used + CW'(reserve_event) + CW'(reserve_side) - CW'(operation_done && !push_valid);
+  // a refused start, or one issued again, gives its entry back
+  assign append_held = append_used + ACW'(reserve_start) - ACW'(start_finished && !append_push);
 
-  assign room_one = (32'(queue_used) + 1 <= QUEUE_DEPTH);
-  assign room_two = (32'(queue_used) + 2 <= QUEUE_DEPTH);
+  // ---------------------------------------------------------------------------
+  // Unlink queue: one closed auction an entry, in close order
+  // ---------------------------------------------------------------------------
 
-  // The book link's ready is registered a cycle ahead, so it takes the room
-  // as of the next edge. An operation that ends in this cycle with no wheel
-  // work has then given its entry back. This cycle's pop is left out because
-  // it waits on the slot memory's read data.
-  assign room_next = (32'(queue_held) + 1 <= QUEUE_DEPTH);
+  // the closes of one decision land in consecutive entries, so entry i takes
+  // lane i mod 4 of the decision turned by the tail
+  assign unlink_push = push_valid && !push_append;
+  assign unlink_pop  = start_queue && !take_append;
 
-  // every push had its room reserved
+  for (genvar j = 0; j < 4; j++) begin : gen_lane
+    assign unlink_lane[j] = push_auction[2'(j) - unlink_tail[1:0]];
+  end
+
+  for (genvar i = 0; i < UNLINK_DEPTH; i++) begin : gen_unlink
+    assign unlink_write[i] = unlink_push && ((UW'(i) - unlink_tail) < UW'(push_count));
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (unlink_write[i] || reset),
+      .test_enable (scan_en),
+      .gated_clk   (unlink_clk[i])
+    );
+
+    logic [9:0] entry_q;
+
+    always_ff @(posedge unlink_clk[i]) begin
+      entry_q <= unlink_lane[i % 4];
+    end
+
+    assign unlink_entry[i] = entry_q;
+  end
+
+  // appends go first, so an auction is always in its list before its unlink
+  assign take_append  = (append_count != '0);
+  assign work_waiting = take_append || (unlink_count != '0);
+  assign head_auction = take_append ? append_first[53:44] : unlink_entry[unlink_head];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unlink_head  <= '0;
+      unlink_tail  <= '0;
+      unlink_count <= '0;
+    end else begin
+      if (unlink_push)
+        unlink_tail <= unlink_tail + UW'(push_count);
+      if (unlink_pop)
+        unlink_head <= unlink_head + 1'b1;
+      unlink_count <= unlink_count + (unlink_push ? UCW'(push_count) : '0) - UCW'(unlink_pop);
+    end
+  end
+
+  // The unlink queue is not reserved. Every operation accepted before a room
+  // check pushes within six cycles, which the margin covers.
+  assign room_unlink = (32'(unlink_count) + UNLINK_MARGIN <= UNLINK_DEPTH);
+  assign room_side   = (32'(append_used) + 1 <= APPEND_DEPTH) && room_unlink;
+
+  // every push had room
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(push_valid && (queue_count == CW'(QUEUE_DEPTH))));
-      assert (32'(queue_used) <= QUEUE_DEPTH);
+      assert (!(append_push && (append_count == ACW'(APPEND_DEPTH))));
+      assert (32'(append_used) <= APPEND_DEPTH);
+      assert (!(unlink_push && (32'(unlink_count) + 32'(push_count) > UNLINK_DEPTH)));
     end
   end
 
@@ -426,18 +470,18 @@ module wheel_engine #(
     if (last_step && !clear_busy) begin
       if (follow_valid && !candidate_valid[1] && !check_valid && !link_busy[follow_next[9:8]]) begin
         start_follow = 1'b1;
-      end else if (walker_ready && !wheel_busy && (queue_count == '0 || walker_turn)) begin
+      end else if (walker_ready && !wheel_busy && (!work_waiting || walker_turn)) begin
         start_walk = 1'b1;
-      end else if (queue_count != '0) begin
-        if (head_append ? !wheel_busy : !link_busy[head_auction[9:8]])
+      end else if (work_waiting) begin
+        if (take_append ? !wheel_busy : !link_busy[head_auction[9:8]])
           start_queue = 1'b1;
       end
     end
 
-    if (start_queue && head_append) begin
+    if (start_queue && take_append) begin
       wheel_enable  = 1'b1;
       wheel_write   = 1'b0;
-      wheel_address = head_word[7:0];
+      wheel_address = append_first[7:0];
       state_next    = APPEND_2;
     end else if (start_queue) begin
       link_enable[head_auction[9:8]]  = 1'b1;
@@ -477,8 +521,8 @@ module wheel_engine #(
   always_ff @(posedge clk) begin
     if (start_queue) begin
       op_auction <= head_auction;
-      op_series  <= head_word[43:16];
-      op_expiry  <= head_word[15:0];
+      op_series  <= append_first[43:16];
+      op_expiry  <= append_first[15:0];
     end
     if (state == UNLINK_2) begin
       op_slot      <= own_word[35:28];
@@ -486,8 +530,8 @@ module wheel_engine #(
       op_next      <= own_word[63:54];
       op_same_bank <= (own_word[63:62] == own_word[53:52]);
     end
-    if (start_queue && head_append)
-      op_slot <= head_word[7:0];
+    if (start_queue && take_append)
+      op_slot <= append_first[7:0];
     if (state == APPEND_2)
       op_tail <= slot_tail;
   end
@@ -513,18 +557,11 @@ module wheel_engine #(
 
   // A list can still hold an auction whose unlink is queued. Its expiry then
   // finds it closed and does nothing, and the offer is withdrawn once the
-  // unlink completes, so the row is never taken again under it.
+  // unlink completes, so the row is never taken again under it. An auction
+  // must be in its slot before the walker can reach its expiry tick, so no
+  // slot is read while an append is queued.
   assign walker_ready = slot_pending && !candidate_valid[1] && !check_valid && !follow_valid
-                     && (state != WALK_2) && (appends_queued == '0) && !(push_valid && push_append);
-
-  // An auction must be in its slot before the walker can reach its expiry
-  // tick, so no slot is read while an append is queued.
-  always_ff @(posedge clk) begin
-    if (reset)
-      appends_queued <= '0;
-    else
-      appends_queued <= appends_queued + CW'(push_valid && push_append) - CW'(start_queue && head_append);
-  end
+                     && (state != WALK_2) && (append_count == '0) && !(push_valid && push_append);
 
   // head reads of the walker and list operations take turns
   always_ff @(posedge clk) begin
@@ -592,8 +629,31 @@ module wheel_engine #(
       assert (!(due && candidate_keep[0] && candidate_keep[1]));
   end
 
-  assign walker_advance = tbase_q > tick;
-  assign due            = check_valid && !check_abort && (check_word[43:28] == tick[15:0]);
+  // The timebase is ahead while its lead over the tick, read as a signed
+  // number, is positive. The wrap of the timebase is then one more tick.
+  assign tick_lead      = tbase_q - tick;
+  assign walker_advance = !tick_lead[31] && (tick_lead != 32'd0);
+
+  // A link that the pass read before an unlink can point to the released
+  // row: the next member to follow, once unlinked, and the old tail, which
+  // its predecessor still links to. The pass is then dropped and the slot
+  // read again.
+  assign due = check_valid && !check_abort && !pass_stale && (check_word[43:28] == tick[15:0]);
+
+  assign pass_hazard = unlink_finish
+                    && ((op_auction == pass_tail)
+                     || (follow_valid && (op_auction == follow_next))
+                     || (due && (op_auction == check_word[63:54])));
+
+  always_ff @(posedge clk) begin
+    if (reset || clear_busy)
+      pass_stale <= 1'b0;
+    else if (start_walk)
+      pass_stale <= 1'b0;
+    else if (pass_hazard)
+      pass_stale <= 1'b1;
+  end
+
   assign more           = (check_head != pass_tail) && (pass_remaining > 11'd1);
 
   always_ff @(posedge clk) begin
@@ -610,13 +670,12 @@ module wheel_engine #(
     end else begin
       check_valid <= ((state == WALK_2) && (slot_count != 11'd0) && !head_abort) || start_follow;
 
-      // The next member is followed unless its unlink completes first; its
-      // row could then be taken again, so the slot is read afresh instead.
+      // a stale pass follows no further
       if (due) begin
         follow_valid <= more;
       end else if (check_valid) begin
         follow_valid <= 1'b0;
-      end else if (follow_valid && unlink_done && (unlink_auction == follow_next)) begin
+      end else if (follow_valid && pass_stale) begin
         follow_valid <= 1'b0;
       end
       if (start_follow)
@@ -624,7 +683,7 @@ module wheel_engine #(
 
       // a pass ends at a member not due or at the end of the list; an aborted
       // or stale pass leaves the slot pending
-      if (slot_done || (check_valid && !check_abort && (!due || !more)) || !slot_pending) begin
+      if (slot_done || (check_valid && !check_abort && !pass_stale && (!due || !more)) || !slot_pending) begin
         if (walker_advance) begin
           tick         <= tick + 32'd1;
           slot_pending <= 1'b1;

@@ -504,7 +504,7 @@ planned 48,000. The hardened block uses that value.
    =================== ======= ========= =====================================
    Name                Default Range     Meaning
    =================== ======= ========= =====================================
-   CLOSE_QUEUE_DEPTH   48      16 to 48  close queue entries
+   CLOSE_QUEUE_DEPTH   48      20 to 48  close queue entries
    =================== ======= ========= =====================================
 
 9 Resets

@@ -748,20 +748,24 @@ walker.
 10.6 Close queue depth
 ----------------------
 
-``CLOSE_QUEUE_DEPTH`` is 32 in the plan, and 16 to 48 are accepted. It is set
+``CLOSE_QUEUE_DEPTH`` is 32 in the plan, and 20 to 48 are accepted. It is set
 after the first synthesis to bring the cell count nearest 48,000. An event
 holds its reservation from cycle 0 to cycle 5 and an expiry from s0 to s4,
 so at most two events and two expiries hold reservations at once, which is
-16 entries. With no fence returning, the book link stalls once queued closes
-and reservations exceed ``CLOSE_QUEUE_DEPTH - 4``. The queue then absorbs
-the closes of this many events that each close a full group of four.
+16 entries. A depth of 16 is below the range because two events in flight
+(8 entries) and an issuing expiry (4) leave only 4 entries, so a single
+queued close makes the book link skip a round and the rate of one event
+every three cycles (interface specification, section 5.3) is lost. With no
+fence returning, the book link stalls once queued closes and reservations
+exceed ``CLOSE_QUEUE_DEPTH - 4``. The queue then absorbs the closes of this
+many events that each close a full group of four.
 
 .. table:: Close queue depth
 
    ======== ================== ============== ==================
    Depth    Full-group events  Cells (est.)   Utilization change
    ======== ================== ============== ==================
-   16       4                  3,750          -1.9 points
+   20       5                  4,700          -1.4 points
    32       8                  7,500          0
    48       12                 11,250         +1.9 points
    ======== ================== ============== ==================

@@ -441,8 +441,9 @@ back, so its data phase takes several ``hclk`` cycles with
 7.2 Register map
 ----------------
 
-The registers are listed below. Counters are 32 bits, wrap, and are cleared by
-a write of any value.
+The registers are listed below. Counters are 32 bits and wrap. Their access
+code RO/WC means that a read leaves the register unchanged and a write of any
+value clears it.
 
 .. table:: Registers
 
@@ -458,16 +459,16 @@ a write of any value.
    0x00C   RETIRE            WO     --           [7:0] tag to retire (section 7.4)
    0x010   OPEN_AUCTIONS     RO     0            [10:0] auctions open
    0x014   WALKER_TICK       RO     0            [15:0] the walker's tick
-   0x020   EVENTS_ACCEPTED   RC     0            book events accepted and evaluated
-   0x024   EVENTS_REFUSED    RC     0            book events refused for fields or kind
-   0x028   STARTS_ADMITTED   RC     0            starts admitted
-   0x02C   STARTS_REFUSED    RC     0            starts refused, any code
-   0x030   CLOSES_EARLY      RC     0            closes sent with reason 0 or 1
-   0x034   CLOSES_EXPIRED    RC     0            closes sent with reason 2
-   0x038   CLOSES_SWEPT      RC     0            closes sent with reason 3
-   0x03C   FENCES_IGNORED    RC     0            fences with no close in flight or a wrong tag
-   0x040   FENCE_TIMEOUTS    RC     0            fence timeouts
-   0x044   RETIRES_IGNORED   RC     0            RETIRE writes that had no effect
+   0x020   EVENTS_ACCEPTED   RO/WC  0            book events accepted and evaluated
+   0x024   EVENTS_REFUSED    RO/WC  0            book events refused for fields or kind
+   0x028   STARTS_ADMITTED   RO/WC  0            starts admitted
+   0x02C   STARTS_REFUSED    RO/WC  0            starts refused, any code
+   0x030   CLOSES_EARLY      RO/WC  0            closes sent with reason 0 or 1
+   0x034   CLOSES_EXPIRED    RO/WC  0            closes sent with reason 2
+   0x038   CLOSES_SWEPT      RO/WC  0            closes sent with reason 3
+   0x03C   FENCES_IGNORED    RO/WC  0            fences with no close in flight or a wrong tag
+   0x040   FENCE_TIMEOUTS    RO/WC  0            fence timeouts
+   0x044   RETIRES_IGNORED   RO/WC  0            RETIRE writes that had no effect
    ======= ================= ====== ============ ============================================
 
 7.3 Fence timeout
@@ -531,7 +532,11 @@ in the first cycle after it.
 
 An AHB transfer whose data phase meets a core reset ends with an ERROR
 response and has no effect. A transfer that starts while the core is in
-reset also ends with ERROR. Transfers during the clear are served.
+reset also ends with ERROR. The AHB side sees the end of the core reset
+through its own two-flip-flop synchronizer, so a transfer whose address
+phase ends at one of the first three ``hclk`` edges after the core reset
+ends still ends with ERROR. In the ``func`` mode that is up to about 11 ns
+after ``rst_n`` rises. Later transfers during the clear are served.
 
 ``rst_n`` must stay low for at least 16 ``clk`` cycles and at least 8
 ``hclk`` cycles, whichever is longer at the clock frequencies in use (20 ns in
@@ -589,9 +594,9 @@ passes the synchronizer.
 9.3 Both resets
 ---------------
 
-Both resets together act as each does alone. After both end, the first AHB
-transfer is taken as soon as the core reset has ended, and an event or start
-after the clear.
+Both resets together act as each does alone. After both end, AHB transfers
+are taken from the fourth ``hclk`` edge after the core reset ends (section
+9.1), and events and starts after the clear.
 
 10 Integration
 ==============

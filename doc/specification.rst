@@ -838,8 +838,12 @@ and some 15 fF of wire make about 50 fF, which keeps the slew near 50 ps
 at SS, far under the 320 ps limit. The drivers are clustered the same way,
 at most eight to a ``BUFx12f``, until at most eight remain on the port.
 This gives 331, 64 and 8 buffers on three levels and about 150 ps of
-insertion delay, which the 10 ns shift cycle absorbs. The tree is timed in
-``shift``. In ``func`` the port is held low by case analysis.
+insertion delay. The tree is not timed, because the ``shift`` constraints
+hold ``scan_en`` at 1 and the ``func`` constraints hold it at 0 by case
+analysis, so no mode times its transitions. The insertion delay does no
+harm, since 150 ps is a small part of the 5.7 ns that the 10 ns shift cycle
+leaves inside the block (section 10.4), and a change of ``scan_en`` reaches
+every SE pin well before the next shift edge.
 
 10.9 Clock trees
 ----------------
@@ -919,6 +923,4 @@ rebuilds the block from a clean checkout and runs all of these.
 The close link and the group stage are model-checked in Murphi by ``make
 model``. The close link model checks fences, tags, timeouts and retires. The
 group stage model checks the schedule of section 4 cycle by cycle, with its
-views, buffers and reissue rule. No sign-off run and no model result is
-recorded yet, so every figure in this document is the plan's and none is
-measured.
+views, buffers and reissue rule.

@@ -62,7 +62,9 @@ all 506 signal pins, and 20.0 um did not (DRT-0073).
 ========
 
 ``clk`` runs at 800 MHz and ``hclk`` at 400 MHz. The block treats them as
-asynchronous, so they may come from one source or from two. In the
+asynchronous, so they may come from one source or from two. The clocks may
+have any ratio, and ``hclk`` may stop between AHB transfers while the core
+runs. The figures here are at 800 and 400 MHz. In the
 ``shift`` mode both run at 100 MHz with ``scan_en`` at 1. The insertion
 delays below let the top balance its own tree against the block's, and the
 port budgets count from the mean register arrival, so a top that delivers

@@ -122,7 +122,8 @@ as follows.
    [29:2]    series option series number
    [53:30]   price  quote: best bid; response: response price
    [77:54]   ask    quote: best ask; response: reserved
-   [97:78]   size   response: response size, nonzero; quote: reserved
+   [97:78]   size   response: response size (a response of size 0 is
+                    accepted and changes nothing); quote: reserved
    [98]      side   response: 0 buy, 1 sell; quote: reserved
    [127:99]  --     reserved
    ========= ====== ==========================================================
@@ -176,7 +177,7 @@ are as follows.
    Bits      Field    Meaning
    ========= ======== ========================================================
    [1:0]     kind     0 admitted, 1 refused, 2 closed, 3 not used
-   [4:2]     code     refused: refusal reason (table below); closed: close reason of section 3.3
+   [4:2]     code     admitted: 0; refused: refusal reason (table below); closed: close reason of section 3.3
    [14:5]    auction  admitted and closed: auction number; refused: zero
    [42:15]   series   option series number
    [62:43]   size     admitted: size; closed: remaining size; refused: the start's size field
@@ -194,7 +195,7 @@ order.
    0     field error: a reserved field is not zero, the size is zero or the window is zero
    1     series full: the series already has four open auctions
    2     set full: the series has no index entry and both ways of its set are taken
-   3     no row: no bank that the series does not use has a free row
+   3     no row: no bank that no open auction of the series uses has a free row
    ===== =================================================================
 
 4 Auctions
@@ -203,9 +204,9 @@ order.
 4.1 Numbering and series
 ------------------------
 
-An auction is numbered by its bank (0 to 3) and row (0 to 255). The auctions
-of one series always lie in different banks. The series index has 256 sets
-of two ways. A series maps to set
+An auction is numbered by its bank (0 to 3) and row (0 to 255). The open
+auctions of one series always lie in different banks. The series index has
+256 sets of two ways. A series maps to set
 
     set = series[7:0] ^ series[15:8] ^ series[23:16] ^ {4'b0, series[27:24]}
 
@@ -217,12 +218,14 @@ auctions at once.
 -------------
 
 A start that is not refused opens a new auction in a free row of a bank that
-its series does not use. Among the permitted banks with a free row the
-lowest-numbered is taken, and within it the lowest-numbered free row. The
-new auction is the youngest of its series. Its expiry tick is the start's
-window added to bits [15:0] of the timebase when the start is admitted,
-modulo 2^16. The result (kind 0, size = the start's size) is queued when
-the start is admitted.
+no open auction of its series uses. A closed auction whose row is not yet
+free does not hold its bank. Among the permitted banks with a free row in
+the view of the series at issue (section 6.5) the lowest-numbered is taken,
+and within it the lowest-numbered free row. The new auction is the youngest
+of its series. Its expiry tick is the start's window added to bits [15:0] of
+the timebase sampled two edges after the end of the cycle in which the start
+is issued (section 6.1), modulo 2^16. The result (kind 0, size = the start's
+size) is queued when the start is admitted.
 
 4.3 Early end by a quote
 ------------------------
@@ -248,6 +251,8 @@ An auction that ends first closes every older open auction of its series.
 Those close with reason 3, unless they end by their own condition in the
 same evaluation. The closes of one evaluation leave in start order, oldest
 first. A series' closes always leave in the order of the auctions' starts.
+Closes of different series leave in the order of the operations that decided
+them (section 6.1).
 
 4.6 Expiry
 ----------
@@ -261,10 +266,14 @@ again: an expiry that finds its auction closed does nothing.
 -----------
 
 A closed auction's row becomes free again once its close has been
-acknowledged by a fence (or retired by the host, section 7.4) and its entry
-in the timer wheel has been removed. A series' index entry is freed when its
-last open auction closes. The result of a close (kind 2) carries the
-remaining size at the time of the close.
+acknowledged by a fence (or retired by the host, section 7.4) and the wheel
+engine has taken the auction off its wheel list. The engine takes these
+unlinks in close order from a queue of 64, each in 2 to 5 cycles, and gives
+every other turn to the walker, whose pass over a slot can take longer while
+many auctions are due. The time from a close's fence or retire to its row
+being free is therefore not bounded by a fixed figure. A series' index entry
+is freed when its last open auction closes. The result of a close (kind 2)
+carries the remaining size at the time of the close.
 
 5 Timing and rates
 ==================
@@ -295,7 +304,8 @@ The block sustains one book event every three cycles and one start every
 eight cycles, with expiries in the remaining side slots, as long as the
 close link and the publisher keep up. Events are accepted only while the
 close queue has four entries that no earlier event or expiry has reserved.
-Starts are taken only while a result entry can be reserved.
+Starts are taken while a result entry is free, and up to two taken starts
+wait in the start input until they can reserve one.
 
 A close queue entry is free when it holds no close and is not reserved.
 ``book_evt_ready`` is high in a phase-0 cycle only when four entries were
@@ -318,13 +328,14 @@ return each fence without waiting for any book event or start to be accepted, be
 events while its close queue is short of room, and that room comes back only
 as fences arrive.
 
-The close queue has ``CLOSE_QUEUE_DEPTH`` entries (section 8). Each accepted
-book event and each issued expiry reserves four entries, and returns those it
-does not use when its closes are queued. The result queue has eight entries.
-A start reserves one result entry when it is issued, and a close is sent only
-once it has reserved its result entry. A full close queue therefore stalls
-the book link, and a full result queue stops the close link and the start
-link.
+The close queue has ``CLOSE_QUEUE_DEPTH`` entries (section 8). The close in
+flight, which stays in the sequencer's output register, holds no close queue
+entry. Each accepted book event and each issued expiry reserves four
+entries, and returns those it does not use when its closes are queued. The
+result queue has eight entries. A start reserves one result entry when it is
+issued, and a close is sent only once it has reserved its result entry. A
+full close queue therefore stalls the book link, and a full result queue
+stops the close link and the start link.
 
 6 Ordering rules
 ================
@@ -355,7 +366,8 @@ The outcomes where requests meet are as follows.
    ======================================== =================================================================
    event and start of one series,           the start sees the event's closes if the event was accepted
    adjacent rounds                          before the start was issued, and the event sees the new auction
-                                            otherwise
+                                            otherwise. The start's bank comes from its view at issue, which
+                                            can still hold auctions that the event closes (section 6.5)
    event and expiry of one series,          the earlier operation by section 6.1 acts first; the later one
    adjacent rounds                          sees its closes and sizes, and closes nothing twice
    two starts of one set, back to back      the first takes the free way; the second sees it and is refused
@@ -411,10 +423,12 @@ its tick again. No auction expires early.
 -----------------------
 
 A start chooses its bank from the view of its series known when it is
-issued. If that view has no permitted bank with a free row, but its final
-view (after every earlier operation) has one, the start is issued again in
-the next free side slot, and no younger start is issued before it. A start is
-never refused for a condition that its final view does not have.
+issued. That view can still hold auctions that an event accepted in the
+round before closes, so the lowest permitted bank of the final view can be
+passed over. If that view has no permitted bank with a free row, but its
+final view (after every earlier operation) has one, the start is issued
+again in the next free side slot, and no younger start is issued before it.
+A start is never refused for a condition that its final view does not have.
 
 6.6 Expiries waiting to issue
 -----------------------------
@@ -451,12 +465,14 @@ value clears it.
    Offset  Name              Access Reset        Contents
    ======= ================= ====== ============ ============================================
    0x000   ID                RO     0x4155_0001  block identifier
-   0x004   CONTROL           RW     0x0000_0400  [15:0] fence timeout in cycles, 0 disables it
+   0x004   CONTROL           RW     0x0000_0400  [15:0] fence timeout in cycles, 0 disables it;
+                                                 [31:16] read 0
    0x008   STATUS            RO/W1C 0            [0] fence_timeout, [1] time_backward (both
                                                  sticky, write 1 to clear); [2] clear_busy,
                                                  [3] fence_waiting, [4] timed_out (live);
-                                                 [15:8] awaited tag
-   0x00C   RETIRE            WO     --           [7:0] tag to retire (section 7.4)
+                                                 [15:8] awaited tag, or the last close's tag
+                                                 when none is in flight (0 after reset)
+   0x00C   RETIRE            WO     --           [7:0] tag to retire (section 7.4); reads 0
    0x010   OPEN_AUCTIONS     RO     0            [10:0] auctions open
    0x014   WALKER_TICK       RO     0            [15:0] the walker's tick
    0x020   EVENTS_ACCEPTED   RO/WC  0            book events accepted and evaluated
@@ -475,11 +491,14 @@ value clears it.
 -----------------
 
 While a close is in flight a counter counts cycles. When it reaches the
-CONTROL timeout, ``fence_timeout`` is set and FENCE_TIMEOUTS counts once.
-The close stays in flight, and STATUS.timed_out stays 1 until it is
-acknowledged or retired. The host should act on timed_out and the awaited
-tag, not on the sticky bit alone, because a clear of the sticky bit can meet
-a later close's timeout.
+CONTROL timeout, ``fence_timeout`` is set and FENCE_TIMEOUTS counts once. A
+fence sampled N or more edges after its close's transfer edge, N being the
+CONTROL value, comes after the timeout. The count is compared with CONTROL
+in every cycle, so a value at or below the cycles already counted times the
+close out at once, and 0 stops the timeout. The close stays in flight, and
+STATUS.timed_out stays 1 until it is acknowledged or retired. The host
+should act on timed_out and the awaited tag, not on the sticky bit alone,
+because a clear of the sticky bit can meet a later close's timeout.
 
 7.4 Retire
 ----------

@@ -152,8 +152,10 @@ register (interface specification, sections 7.3 and 7.4).
 ``tbase_time`` must be synchronous to ``clk``, because it is sampled on every
 edge and timed with a 625 ps input budget. It should step forward by zero or
 more ticks between samples. A backward step is flagged in STATUS and holds
-the walker, and no auction then expires early (interface specification,
-section 6.4). Auction windows are 1 to 255 ticks.
+the walker, and no auction then expires early. The wrap from 0xFFFFFFFF to 0
+is flagged too, but the walker takes it as a forward step of one tick
+(interface specification, sections 2.3 and 6.4). Auction windows are 1 to
+255 ticks.
 
 8 Scan
 ======

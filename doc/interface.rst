@@ -87,9 +87,12 @@ cycles. ``gw_start_ready`` can be high in any cycle.
 ------------
 
 ``tbase_time`` counts ticks and is sampled on every ``clk`` edge. It is
-expected to step forward by zero or more ticks between samples. The timer
-wheel uses bits [15:0]. A sample that is lower than the previous one, taken
-as a 32-bit number, is a backward step (section 6.4).
+expected to step forward by zero or more ticks between samples. Expiry ticks
+use bits [15:0], and the walker follows all 32 bits (section 6.3). A sample
+that is lower than the previous one, taken as a 32-bit number, is a backward
+step and sets ``time_backward`` (section 6.4). The wrap from 0xFFFFFFFF to 0
+still sets it, but the walker takes the wrap as a forward step of one tick
+and goes on from tick 0xFFFF to 0x0000.
 
 2.4 Scan
 --------
@@ -309,7 +312,9 @@ wait in the start input until they can reserve one.
 
 A close queue entry is free when it holds no close and is not reserved.
 ``book_evt_ready`` is high in a phase-0 cycle only when four entries were
-free in the phase-2 cycle before it. The expiry of a round is issued only
+free in the phase-2 cycle before it. It is also low while the wheel engine's
+unlink queue (section 4.7) has room for fewer than 16 more unlinks, that is,
+while more than 48 unlinks wait. The expiry of a round is issued only
 when four entries are free besides the four held for a high
 ``book_evt_ready``, whether or not an event is offered. A book event
 therefore takes the last four free entries when they were free in the
@@ -396,14 +401,17 @@ The outcomes where requests meet are as follows.
 ---------------
 
 The wheel has 256 slots, one for each value of the expiry tick's bits [7:0].
-The walker keeps its own tick, which starts at the timebase's bits [15:0]
-when the clear ends. While the timebase is ahead of the walker, the walker
+The walker keeps its own 32-bit tick, which is loaded with the timebase when
+the clear ends. The timebase is ahead of the walker when (timebase - tick)
+modulo 2^32 lies in 1 to 2^31 - 1, that is, when the 32-bit difference read
+as a signed number is positive. While the timebase is ahead, the walker
 moves to the next slot and expires, one at a time, every auction listed there
-whose expiry tick equals the walker's tick. An auction whose expiry tick lies
-a lap or more ahead stays listed. An admitted auction that is not yet listed
-holds the walker, so that an auction with a window of one tick is never
-passed over. A jump of the timebase by any number of ticks is walked slot by
-slot, so no auction is missed.
+whose expiry tick equals bits [15:0] of the walker's tick. An auction whose
+expiry tick lies a lap or more ahead stays listed. An admitted auction that
+is not yet listed holds the walker, so that an auction with a window of one
+tick is never passed over. A forward step of the timebase of up to 2^31 - 1
+ticks is walked slot by slot, so no auction is missed. The walker takes a
+larger step as a backward step and holds (section 6.4).
 
 An expiry is decided when it is issued (section 6.1). Counting the edge at
 which the timebase that makes an auction due is sampled as edge 0, its
@@ -415,9 +423,10 @@ queue room.
 6.4 Timebase backward step
 --------------------------
 
-When the sampled timebase is behind its previous sample, the status bit
-``time_backward`` is set and the walker holds until the timebase is ahead of
-its tick again. No auction expires early.
+When the sampled timebase is lower than its previous sample, taken as 32-bit
+numbers, the status bit ``time_backward`` is set. After a backward step other
+than the wrap (section 2.3), the walker holds until the timebase is ahead of
+its tick again in the sense of section 6.3. No auction expires early.
 
 6.5 Starts issued again
 -----------------------

@@ -33,9 +33,11 @@ leave one at a time, each after the previous one's fence.
 The units are listed below with their planned cell counts. Synthesis is
 flat, so only the total is measured: 42,282 cells at commit db96727 (39,262
 logic cells, 3,009 buffers and ties and the 11 SRAMs), with
-``CLOSE_QUEUE_DEPTH`` at 48 and a wheel work queue of 12 entries. The
-routed layout of run route-1 holds 48,474 cells, fill and taps aside, so
-the row after synthesis gives the 6,203 cells that layout added.
+``CLOSE_QUEUE_DEPTH`` at 48. The wheel engine of that commit had one work
+queue of 12 entries, so the count does not include the append and unlink
+queues of section 6. The routed layout of run route-1 holds 48,474 cells,
+fill and taps aside, so the row after synthesis gives the 6,203 cells that
+layout added.
 
 .. table:: Units
 
@@ -248,13 +250,14 @@ looks at the slot again (interface specification, section 6.6).
 Queue room is counted in credits. The close queue keeps
 ``free = CLOSE_QUEUE_DEPTH - occupied - reserved``. The book link's ready for
 a round is registered in the phase-2 cycle before it, from ``free >= 4`` in
-that cycle. The round's expiry is issued in phase 0 with ``free >= 8`` while
-the ready is high, whether or not an event is offered, and with
-``free >= 4`` while it is low. A ready book link therefore keeps its four
-entries, and entries that come back at the end of the phase-2 cycle go to a
-waiting expiry first. Each reservation returns its unused entries when its
-closes load, and every reservation loads once, with a count of 0 to 4,
-including that of a refused event.
+that cycle and from the wheel engine's unlink queue having room for 16 more
+unlinks (section 6). The round's expiry is issued in phase 0 with
+``free >= 8`` while the ready is high, whether or not an event is offered,
+and with ``free >= 4`` while it is low. A ready book link therefore keeps
+its four entries, and entries that come back at the end of the phase-2
+cycle go to a waiting expiry first. Each reservation returns its unused
+entries when its closes load, and every reservation loads once, with a
+count of 0 to 4, including that of a refused event.
 
 The result queue has eight entries. A start reserves one entry when it is
 issued, and a close is loaded into the sequencer's output register only with
@@ -278,12 +281,25 @@ The wheel engine appends an auction to slot ``expiry[7:0]`` after its
 fold-in, and unlinks it as soon as its close is decided, whether early, swept
 or expired. It keeps up to two operations in flight on disjoint rows and
 slots, and orders the operations on one row (append before unlink).
+Appends and unlinks wait in two queues. Appends (4 entries) go first, and
+unlinks (64 entries, one auction each) are taken in close order. The book
+link's ready needs room for 16 more unlinks (section 5), so a run of more
+than 48 waiting unlinks stops the book link until the queue is back to 48.
+This is a limit of the design.
 
-The walker keeps a 16-bit tick and steps it toward ``tbase_time[15:0]`` one
-slot at a time. In each slot it expires the head while the head is open and
-its expiry tick equals the walker's tick, then looks at the next head. A
-closed head whose unlink is pending is skipped. On a backward step of the
-timebase the walker holds and ``time_backward`` is set.
+The walker keeps a 32-bit tick, loaded with ``tbase_time`` when the clear
+ends, and steps it one slot at a time while the timebase is ahead of it,
+that is, while the 32-bit difference of timebase and tick, read as a signed
+number, is positive. In each slot it expires the head while the head is open
+and its expiry tick equals the tick's bits [15:0], then looks at the next
+head. A closed head whose unlink is pending is skipped. The pass over a slot
+is read again from the slot word when an unlink in that slot completes
+during the pass, and a member whose unlink completes in the cycle of its
+check is never taken, so no expiry is offered for a row whose unlink has
+completed. The wrap of the timebase from 0xFFFFFFFF to 0 sets
+``time_backward`` and is walked as a forward step of one tick. Any other
+backward step sets ``time_backward`` and holds the walker until the
+timebase is ahead again. A forward step of 2^31 ticks or more also holds it.
 
 A partial update is a read-modify-write, so an append costs a read and a
 write of the slot word, a write of the new auction's wheel half and a read
@@ -296,7 +312,7 @@ At one append, one unlink and one expiry per eight cycles, the wheel word
 port is busy about five cycles in eight, which leaves about three slot reads
 in eight cycles for the walker (an estimate until the wheel engine exists).
 A timebase that runs faster than that on average makes expiries late, never
-early or missed. Bursts wait in the engine's queue.
+early or missed. Bursts wait in the engine's queues.
 
 7 Clocks, resets and modes
 ==========================

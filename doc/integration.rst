@@ -62,7 +62,9 @@ all 506 signal pins, and 20.0 um did not (DRT-0073).
 ========
 
 ``clk`` runs at 800 MHz and ``hclk`` at 400 MHz. The block treats them as
-asynchronous, so they may come from one source or from two. In the
+asynchronous, so they may come from one source or from two. The clocks may
+have any ratio, and ``hclk`` may stop between AHB transfers while the core
+runs. The figures here are at 800 and 400 MHz. In the
 ``shift`` mode both run at 100 MHz with ``scan_en`` at 1. The insertion
 delays below let the top balance its own tree against the block's, and the
 port budgets count from the mean register arrival, so a top that delivers
@@ -150,8 +152,10 @@ register (interface specification, sections 7.3 and 7.4).
 ``tbase_time`` must be synchronous to ``clk``, because it is sampled on every
 edge and timed with a 625 ps input budget. It should step forward by zero or
 more ticks between samples. A backward step is flagged in STATUS and holds
-the walker, and no auction then expires early (interface specification,
-section 6.4). Auction windows are 1 to 255 ticks.
+the walker, and no auction then expires early. The wrap from 0xFFFFFFFF to 0
+is flagged too, but the walker takes it as a forward step of one tick
+(interface specification, sections 2.3 and 6.4). Auction windows are 1 to
+255 ticks.
 
 8 Scan
 ======

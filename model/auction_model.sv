@@ -81,6 +81,11 @@ package auction_model_pkg;
   // can act. An event taken before it always acts first.
   localparam int EXPIRY_ISSUE   = EXPIRY_DELAY;
 
+  // An expiry is issued at edge 5 after its timebase sample at the earliest,
+  // and its close transfers after the issue, so no expiry close leaves within
+  // this many edges of the sample that reached its tick.
+  localparam int EXPIRY_CLOSE_MIN = 6;
+
   // ---------------------------------------------------------------------------
   // Message builders
   // ---------------------------------------------------------------------------
@@ -278,10 +283,12 @@ package auction_model_pkg;
     auction_info expiry_pending[$];
     longint      expiry_pending_edge[$];
 
-    // timebase
+    // timebase, unwrapped from the 32-bit samples
     longint      walker;
     longint      last_sample;
+    bit [31:0]   last_value;
     bit          have_sample;
+    longint      walker_seen[64];
 
     // registers
     longint      count_lo[COUNTERS];
@@ -375,7 +382,10 @@ package auction_model_pkg;
       expiry_pending_edge.delete();
       walker = timebase;
       last_sample = timebase;
+      last_value = timebase[31:0];
       have_sample = 1;
+      foreach (walker_seen[i])
+        walker_seen[i] = walker;
       foreach (count_lo[i]) begin
         count_lo[i] = 0;
         count_hi[i] = 0;
@@ -414,14 +424,27 @@ package auction_model_pkg;
     // Timebase and walker
     // -------------------------------------------------------------------------
 
-    // Takes the timebase sampled at this edge. The walker never moves back,
-    // so after a backward step it holds until the timebase passes it.
+    // The timebase as a count that does not wrap: a sample is read as a step
+    // from the previous one, forward when the 32-bit difference is positive
+    // as a signed number, and back otherwise.
+    function longint timeline(bit [31:0] value);
+      bit signed [31:0] step;
+      step = value - last_value;
+      return last_sample + longint'(step);
+    endfunction
+
+    // Takes the timebase sampled at this edge. The walker moves only while
+    // the timebase is ahead of it, so after a backward step it holds until
+    // the timebase passes it again. The wrap from 0xFFFFFFFF to 0 is a step
+    // of one tick for the walker, and a backward step for time_backward,
+    // which compares the 32-bit samples.
     function void sample_timebase(bit [31:0] value);
       longint sampled;
-      sampled = value;
-      if (have_sample && sampled < last_sample)
+      sampled = timeline(value);
+      if (have_sample && value < last_value)
         time_backward = 1;
       last_sample = sampled;
+      last_value = value;
       have_sample = 1;
       if (sampled > walker) begin
         walker = sampled;
@@ -437,13 +460,14 @@ package auction_model_pkg;
           end
         end
       end
+      walker_seen[now % 64] = walker;
     endfunction
 
-    // After a step of bits [31:16] alone the wheel's own tick still equals
-    // bits [15:0], so the model's walker follows the new value.
-    function void realign_walker(bit [31:0] value);
-      walker = value;
-      last_sample = value;
+    // the walker's tick as of an edge of the last 64
+    function longint walker_at(longint edge_seen);
+      if (edge_seen > now || edge_seen + 64 <= now)
+        return walker;
+      return walker_seen[edge_seen % 64];
     endfunction
 
     // Expiries the model is sure of, in tick order, four cycles after the
@@ -667,8 +691,8 @@ package auction_model_pkg;
       st = new();
       st.data = data;
       st.edge_taken = edge_taken;
-      st.time_min = timebase;
-      st.time_max = timebase;
+      st.time_min = timeline(timebase);
+      st.time_max = st.time_min;
       starts.push_back(st);
       s = get_series(data[27:0]);
       s.pending_starts++;
@@ -677,7 +701,7 @@ package auction_model_pkg;
     // The admission may take place at any edge until its result appears.
     function void track_starts(bit [31:0] timebase);
       longint value;
-      value = timebase;
+      value = timeline(timebase);
       foreach (starts[i]) begin
         if (value < starts[i].time_min)
           starts[i].time_min = value;
@@ -998,6 +1022,11 @@ package auction_model_pkg;
         stat_race_alt++;
         found.from_event = 0;
       end
+
+      if (reason == CLOSE_EXPIRED && found.auction.tick_lo > walker_at(edge_close - EXPIRY_CLOSE_MIN))
+        fail($sformatf("close tag %0d expires %s before its tick 0x%08h (timebase 0x%08h at cycle %0d)",
+                       data[7:0], found.auction.name(), 32'(found.auction.tick_lo),
+                       32'(walker_at(edge_close - EXPIRY_CLOSE_MIN)), edge_close - EXPIRY_CLOSE_MIN));
 
       found.reason = reason;
       found.tag = data[7:0];

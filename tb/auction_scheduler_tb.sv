@@ -125,7 +125,7 @@ module auction_scheduler_tb;
   localparam int READY_MANUAL = 3;
 
   // close queue entries, the parameter's default (interface specification,
-  // section 8), used only to report refusals that room does not explain
+  // section 8)
   localparam int CLOSE_QUEUE_ENTRIES = 48;
 
   localparam int FENCE_AUTO   = 0;
@@ -257,6 +257,16 @@ module auction_scheduler_tb;
   longint         measure_queue_max;
   longint         event_unexplained;
 
+  // book link rounds checked against the close queue's credits
+  bit             credit_watch;
+  longint         credit_event_edge[$];
+  int             credit_event_closes[$];
+  longint         credit_close_edge[$];
+  int             credit_skips;
+  longint         credit_first_skip;
+  int             credit_first_queued;
+  int             credit_first_reserved;
+
   // per-run counters of the bench
   longint         events_taken;
   longint         starts_taken;
@@ -279,7 +289,7 @@ module auction_scheduler_tb;
 
   function automatic longint tbase_planned();
     longint planned;
-    planned = tbase_value;
+    planned = model.timeline(tbase_value);
     if (tbase_auto && cycle + 16 >= next_advance_edge)
       planned += tbase_step;
     return planned;
@@ -477,8 +487,8 @@ module auction_scheduler_tb;
       if (s.newest_tick() > floor)
         floor = s.newest_tick();
       window = urange(window_min, window_max);
-      if (tbase_value + window <= floor + 1)
-        window = floor + 2 - tbase_value;
+      if (model.timeline(tbase_value) + window <= floor + 1)
+        window = floor + 2 - model.timeline(tbase_value);
       if (window > 255)
         continue;
       data = make_start(number, urange(0, 1), 24'd1000 + urange(0, 200), urange(1, 999), window[7:0]);
@@ -641,6 +651,8 @@ module auction_scheduler_tb;
       if (close_xfer) begin
         closes_taken++;
         model.close_sent(book_cls_data, cycle);
+        if (credit_watch)
+          credit_close_edge.push_back(cycle);
         if (closes_taken == echo_source)
           foreach (echo_offsets[i]) begin
             echo_close.push_back(closes_taken + echo_offsets[i]);
@@ -675,6 +687,10 @@ module auction_scheduler_tb;
           if (trace)
             $display("trace cycle %0d: event kind %0d series 0x%07h taken, %0d closes", cycle, event_data[1:0],
                      event_data[29:2], model.event_queue.size() - queued);
+          if (credit_watch) begin
+            credit_event_edge.push_back(cycle);
+            credit_event_closes.push_back(model.event_queue.size() - queued);
+          end
         end
         if (event_race != EVENT_PLAIN)
           model.series_map[event_data[29:2]].race_hold = 0;
@@ -731,6 +747,37 @@ module auction_scheduler_tb;
         $display("trace cycle %0d: event refused with %0d closes waiting, close in flight %0d, %0d expiries pending",
                  cycle, waiting, model.in_flight_valid, model.expiry_pending.size());
     end
+
+    // A round with an event offered and book_evt_ready low, while the close
+    // queue had four free entries in the phase-2 cycle before it. Occupied
+    // entries are at most the closes decided less those transferred. An event
+    // holds four entries from its transfer until its closes load five cycles
+    // later, so two events hold reservations in a phase-2 cycle.
+    if (credit_watch && book_evt_valid && !book_evt_ready && phase_known && (cycle - phase_ref) % 3 == 0) begin
+      int queued;
+      int reserved;
+      queued = 0;
+      reserved = 0;
+      foreach (credit_event_edge[i])
+        if (credit_event_edge[i] <= cycle - 2) begin
+          if (credit_event_edge[i] >= cycle - 6)
+            reserved += 4;
+          else
+            queued += credit_event_closes[i];
+        end
+      foreach (credit_close_edge[i])
+        if (credit_close_edge[i] <= cycle - 2)
+          queued--;
+      if (CLOSE_QUEUE_ENTRIES - queued - reserved >= 4) begin
+        if (credit_skips == 0) begin
+          credit_first_skip = cycle;
+          credit_first_queued = queued;
+          credit_first_reserved = reserved;
+        end
+        credit_skips++;
+      end
+    end
+
     if (trace_ports && cycle >= trace_from && cycle <= trace_to)
       $display("ports %0d ph%0d: evt %0d%0d %032h | start %0d%0d %024h | cls %0d%0d %016h | fence %0d %02h | res %0d%0d %016h | tb %0d",
                cycle, phase_known ? (cycle - phase_ref) % 3 : 9, book_evt_valid, book_evt_ready, book_evt_data,
@@ -828,7 +875,7 @@ module auction_scheduler_tb;
     if (tbase_auto && cycle >= next_advance_edge && !core_in_reset) begin
       longint target;
       bit     blocked;
-      target = tbase_value + tbase_step;
+      target = model.timeline(tbase_value) + tbase_step;
       blocked = 0;
       foreach (model.open_map[key]) begin
         auction_info a;
@@ -841,7 +888,7 @@ module auction_scheduler_tb;
         end
       end
       if (!blocked) begin
-        tbase_value = target[31:0];
+        tbase_value += 32'(tbase_step);
         next_advance_edge = cycle + tbase_period;
       end
     end
@@ -1242,16 +1289,19 @@ module auction_scheduler_tb;
   // Advances the timebase past every open auction's expiry tick.
   task automatic expire_everything(string where, int limit = 40000);
     longint target;
-    target = tbase_value;
+    longint reached;
+    reached = model.timeline(tbase_value);
+    target = reached;
     foreach (model.open_map[key])
       if (model.open_map[key].tick_hi + 1 > target)
         target = model.open_map[key].tick_hi + 1;
-    while (target > tbase_value) begin
+    while (target > reached) begin
       longint step;
-      step = target - tbase_value;
+      step = target - reached;
       if (step > 20000)
         step = 20000;
       set_tbase(tbase_value + step[31:0]);
+      reached += step;
       wait_cycles(8);
     end
     drain(where, limit);
@@ -1566,6 +1616,8 @@ module auction_scheduler_tb;
     if (model.stat_closes[CLOSE_EXPIRED] < 600)
       bench_fail($sformatf("expiry load: only %0d expiries", model.stat_closes[CLOSE_EXPIRED]));
     three_bank_list();
+    released_row_directed();
+    released_row_random(30);
   endtask
 
   // One slot lists 140 series of three auctions, in banks 0 to 2 and up to
@@ -1635,6 +1687,150 @@ module auction_scheduler_tb;
         bench_fail($sformatf("three-bank list: appended auction %0d not expired", i));
     if (closes_taken - closes != 432)
       bench_fail($sformatf("three-bank list: %0d closes, expected 432", closes_taken - closes));
+  endtask
+
+  // Auction A of series X is listed behind other auctions due at the same
+  // tick. While the walker works down the list, an event closes A, or closes
+  // a younger member of X and sweeps A, just before A's expiry could act. The
+  // fence comes back at once and a start of X takes A's row again. No expiry
+  // may close the new auction before its own tick (interface specification,
+  // section 6.6), which the model checks on every close. The event's offset
+  // counts from the sample that reaches A's tick, the start's from the fence
+  // of A's close, and hold is the number of cycles before the next tick.
+  task automatic reuse_before_tick(int others, int after, int event_offset, int fence_delay, int start_offset,
+                                   int window, bit sweep, int hold, output bit reused, input bit spread = 0);
+    bit [27:0] listed[$];
+    bit [27:0] filler[$];
+    bit [27:0] x;
+    bit [31:0] v;
+    longint    at;
+    longint    sampled;
+    longint    taken;
+    int        id;
+    int        bank;
+    int        row;
+    string     where;
+
+    where = $sformatf("reuse before the tick (%0d+%0d listed, event %0d, fence %0d, start %0d, window %0d, %s, step %0d)",
+                      others, after, event_offset, fence_delay, start_offset, window,
+                      sweep ? string'("swept") : string'("crossed"), hold);
+    quiet_links();
+    wait_cycles(ROW_MARGIN + 10);
+    v = tbase_value;
+
+    // the slot: others due at v + 12, then A, then more due at the same tick
+    if (spread) begin
+      // The three others lie in rows 0.0, 1.1 and 1.3 and A in row 0.1. The
+      // second and third are the younger members of series whose older
+      // members in bank 0 then close, and fillers take rows 0.2, 1.0, 0.3 and
+      // 1.2 meanwhile.
+      for (int i = 0; i < 3; i++)
+        listed.push_back(pick_series());
+      filler.push_back(pick_series());
+      filler.push_back(pick_series());
+      open_auction(listed[0], 0, 1000, 5, 12);
+      open_auction(listed[1], 0, 1000, 6, 200);
+      open_auction(filler[0], 1, 9000, 7, 200);
+      open_auction(filler[0], 1, 9000, 8, 201);
+      open_auction(listed[1], 0, 500, 9, 12);
+      open_auction(filler[1], 1, 9000, 10, 200);
+      open_auction(filler[1], 1, 9000, 11, 201);
+      open_auction(listed[2], 0, 1000, 12, 200);
+      open_auction(listed[2], 0, 500, 13, 12);
+      void'(offer_event(make_quote(listed[1], 24'd0, 24'd800)));
+      void'(offer_event(make_quote(listed[2], 24'd0, 24'd800)));
+      drain(where);
+      if (member(listed[0], 0).bank != 0 || member(listed[0], 0).row != 0 || member(listed[1], 0).bank != 1 ||
+          member(listed[1], 0).row != 1 || member(listed[2], 0).bank != 1 || member(listed[2], 0).row != 3)
+        bench_fail($sformatf("%s: auctions of the slot not in rows 0.0, 1.1 and 1.3", where));
+      wait_cycles(ROW_MARGIN + 10);
+    end else
+      for (int i = 0; i < others; i++) begin
+        listed.push_back(pick_series());
+        open_auction(listed[i], 0, 1000, 5 + i, 12);
+      end
+    walker_to(v + 11);
+    x = pick_series();
+    open_auction(x, sweep, sweep ? 5000 : 1000, 20, 1);
+    bank = member(x, 0).bank;
+    row = member(x, 0).row;
+    if (sweep)
+      open_auction(x, 0, 1000, 21, 2);
+    for (int i = 0; i < after; i++) begin
+      listed.push_back(pick_series());
+      open_auction(listed[others + i], 1, 1000, 30 + i, 1);
+    end
+    drain(where);
+    wait_cycles(30);
+
+    // event, start and timebase steps at their edges
+    fence_delay_min = fence_delay;
+    fence_delay_max = fence_delay;
+    at = next_phase0(cycle + 14);
+    sampled = at - event_offset;
+    model.series_map[x].race_hold = 1;
+    id = offer_event(make_quote(x, 24'd0, 24'd1000), at, EVENT_HOLD);
+    void'(offer_start(make_start(x, 1, 24'd2000, 20'd40, 8'(window)), at + LATENCY_CYCLES + 1 + fence_delay + start_offset));
+    fork
+      begin
+        wait_edge(sampled - 1);
+        tbase_value = v + 12;
+        tbase_time = tbase_value;
+        wait_edge(sampled + hold - 1);
+        tbase_value = v + 13;
+        tbase_time = tbase_value;
+      end
+      begin
+        wait_event(id, taken);
+        if (taken != at)
+          bench_fail($sformatf("%s: event taken at cycle %0d, expected %0d", where, taken, at));
+        wait_starts_done();
+        reused = members_of(x) != 0 && member(x, members_of(x) - 1).bank == bank &&
+                 member(x, members_of(x) - 1).row == row;
+      end
+    join
+
+    // one tick every 20 cycles until the new auction is due
+    for (int k = 2; k <= 6; k++) begin
+      wait_cycles(20);
+      set_tbase(v + 11 + k);
+    end
+    drain(where);
+    if (members_of(x) != 0)
+      bench_fail($sformatf("%s: series still open after every tick passed", where));
+    foreach (filler[i])
+      close_series(filler[i]);
+    if (trace)
+      $display("trace cycle %0d: %s: A in row %0d.%0d, new auction %0s, %0d failures so far", cycle, where, bank, row,
+               reused ? "in the same row" : "elsewhere", model.failures);
+  endtask
+
+  // The case of the interface specification, section 6.6: auctions in rows
+  // 0.0, 1.1 and 1.3 ahead of A in row 0.1, the event two edges after the
+  // sample, the fence on the edge after A's close, the start one edge after
+  // the fence, and the next tick 32 edges after the sample.
+  task automatic released_row_directed();
+    bit reused;
+    reuse_before_tick(3, 0, 2, 0, 1, 1, 0, 32, reused, 1);
+    if (!reused)
+      bench_fail("released row: the start did not take the row that A freed");
+  endtask
+
+  // The same pattern with random lengths of list, offsets, fence delays,
+  // windows and sweeps
+  task automatic released_row_random(int trials);
+    int reused_count;
+    reused_count = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      bit reused;
+      bit spread;
+      spread = urange(0, 3) == 0;
+      reuse_before_tick(spread ? 3 : urange(1, 4), !spread && urange(0, 3) == 0, urange(-4, 4), urange(0, 1),
+                        urange(-1, 3), urange(1, 3), urange(0, 2) == 0, urange(16, 40), reused, spread);
+      reused_count += reused;
+    end
+    if (reused_count < trials / 4)
+      bench_fail($sformatf("released row: the start took A's row in only %0d of %0d trials", reused_count, trials));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2799,6 +2995,70 @@ module auction_scheduler_tb;
     drain("window one");
   endtask
 
+  // The core reset and its clear end with the timebase at 0xFFFFFFD7, and
+  // the timebase then steps one tick every 20 cycles through 0xFFFFFFFF to
+  // 0 and on (interface specification, sections 2.3 and 6.3). The wrap sets
+  // time_backward, and the walker steps on from 0xFFFF to 0x0000 and expires
+  // every auction at its tick, before the wrap and after it. Each expiry close
+  // must have left within two ticks of its tick.
+  task automatic walker_wrap();
+    int        windows[6] = '{10, 30, 40, 41, 60, 200};
+    bit [27:0] wrapped[6];
+    longint    ticks[6];
+    bit        checked[6];
+    longint    reached;
+
+    quiet_links();
+    expire_everything("before the wrap");
+    set_tbase(32'hFFFF_FFD7);
+    core_reset_pulse(20.0, 0);
+    foreach (windows[i]) begin
+      wrapped[i] = pick_series();
+      void'(offer_start(make_start(wrapped[i], i % 2, 24'd1000, 20'(10 + i), 8'(windows[i]))));
+    end
+    wait_starts_done();
+    drain("wrap setup");
+    foreach (wrapped[i]) begin
+      checked[i] = 0;
+      ticks[i] = -1;
+      if (members_of(wrapped[i]) != 1)
+        bench_fail($sformatf("wrap: start with a window of %0d not admitted", windows[i]));
+      else
+        ticks[i] = member(wrapped[i], 0).tick_hi;
+    end
+    check_walker();
+
+    reached = model.timeline(tbase_value);
+    for (int step = 1; step <= 205; step++) begin
+      set_tbase(tbase_value + 1);
+      reached++;
+      wait_cycles(19);
+      foreach (wrapped[i])
+        if (!checked[i] && ticks[i] >= 0 && ticks[i] + 2 <= reached) begin
+          checked[i] = 1;
+          if (members_of(wrapped[i]) != 0 || model.series_map[wrapped[i]].expiry_closes.size() != 0)
+            bench_fail($sformatf("wrap: auction of window %0d (expiry tick 0x%04h) not expired at timebase 0x%08h",
+                                 windows[i], 16'(ticks[i]), tbase_value));
+        end
+
+      // the walker's tick just after the wrap and later on
+      if (tbase_value == 32'h0000_0003 || tbase_value == 32'h0000_0040) begin
+        reg_check(REG_STATUS);
+        check_walker();
+      end
+    end
+    drain("wrap", 2000);
+    check_walker();
+    reg_write(REG_STATUS, 32'h2);
+
+    // a walker held at the wrap leaves auctions open; the reset clears them
+    if (model.open_count() != 0 || !model.quiet()) begin
+      bench_fail($sformatf("wrap: %0d auctions open and %0d expiry closes missing after the timebase passed every tick",
+                           model.open_count(), model.expiry_outstanding));
+      core_reset_pulse(20.0, 0);
+    end
+  endtask
+
   task automatic run_timebase();
     longint    v;
     longint    at;
@@ -2944,10 +3204,10 @@ module auction_scheduler_tb;
     if (tbase_value >= 32'h0001_0000) begin
       set_tbase(tbase_value - 32'h0001_0000);
       wait_cycles(10);
-      model.realign_walker(tbase_value);
       reg_check(REG_STATUS);
     end else
       bench_fail("timebase: the run did not cross 2^16 ticks");
+    walker_wrap();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3546,6 +3806,72 @@ module auction_scheduler_tb;
       close_series(closing[i]);
   endtask
 
+  // One sell auction of limit 100 in each of many series, then a quote per
+  // series that crosses it, offered in every round with the close link and
+  // the publisher always ready (specification, section 5). Fences come back
+  // one edge after their closes, or are held. No round may pass without its
+  // event while the credits give the close queue room for it.
+  task automatic book_link_rounds(int count, bit hold);
+    bit [27:0] crossed[$];
+    longint    closes;
+    longint    began;
+    int        events;
+    real       interval;
+    string     where;
+
+    where = $sformatf("book link with %0d one-close events and fences %s", count,
+                      hold ? string'("held") : string'("returned at once"));
+    quiet_links();
+    expire_everything(where);
+    fence_delay_min = 0;
+    fence_delay_max = 0;
+    for (int i = 0; i < count; i++) begin
+      crossed.push_back(pick_series());
+      void'(offer_start(make_start(crossed[i], 1, 24'd100, 20'(10 + i), 8'd200)));
+    end
+    wait_starts_done();
+    drain(where);
+    foreach (crossed[i])
+      if (members_of(crossed[i]) != 1)
+        bench_fail($sformatf("%s: setup auction %0d not open", where, i));
+    wait_cycles(100);
+    if (model.possibly_due_open() || model.expiry_pending.size() != 0)
+      bench_fail($sformatf("%s: an auction is due, so expiries could take close queue entries", where));
+
+    // an event offered in every round
+    if (hold)
+      fence_mode = FENCE_HOLD;
+    closes = closes_taken;
+    events = events_taken;
+    credit_event_edge.delete();
+    credit_event_closes.delete();
+    credit_close_edge.delete();
+    credit_skips = 0;
+    credit_watch = 1;
+    foreach (crossed[i])
+      void'(offer_event(make_quote(crossed[i], 24'd100, 24'd0)));
+    began = cycle;
+    while ((event_busy || event_requests.size() != 0) && cycle < began + 6 * count + 600)
+      @(negedge clk);
+    credit_watch = 0;
+    if (events_taken - events != count)
+      bench_fail($sformatf("%s: %0d of %0d events taken", where, events_taken - events, count));
+    interval = credit_event_edge.size() < 2 ? 0.0 :
+               real'(credit_event_edge[credit_event_edge.size() - 1] - credit_event_edge[0]) /
+               real'(credit_event_edge.size() - 1);
+    if (credit_skips != 0)
+      bench_fail($sformatf("%s: %0d rounds passed without their event while the close queue had room, first at cycle %0d with at most %0d closes queued and %0d entries reserved (%0.2f cycles an event)",
+                           where, credit_skips, credit_first_skip, credit_first_queued, credit_first_reserved,
+                           interval));
+    if (trace)
+      $display("trace cycle %0d: %s: %0d events, %0.2f cycles an event, %0d rounds skipped with room", cycle, where,
+               credit_event_edge.size(), interval, credit_skips);
+
+    release_fences();
+    drain(where);
+    expect_closes(closes, count, where);
+  endtask
+
   task automatic run_backpressure();
     longint v;
     longint closes;
@@ -3641,6 +3967,8 @@ module auction_scheduler_tb;
     stop_traffic();
     drain("random stalls");
     result_pairs();
+    book_link_rounds(120, 0);
+    book_link_rounds(43, 1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -4356,6 +4684,8 @@ module auction_scheduler_tb;
     last_result_waiting = 0;
     last_result_data = 0;
     measuring = 0;
+    credit_watch = 0;
+    credit_skips = 0;
     measure_first_event = 0;
     measure_last_event = 0;
     measure_events = 0;
@@ -4413,7 +4743,7 @@ module auction_scheduler_tb;
     // watchdog
     case (test)
       "workload", "series_mix", "backpressure": limit_ns = 60000.0;
-      "timebase":                               limit_ns = 80000.0;
+      "timebase", "expiry_load":                limit_ns = 100000.0;
       "fences":                                 limit_ns = 140000.0;
       default:                                  limit_ns = 40000.0;
     endcase

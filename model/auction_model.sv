@@ -60,9 +60,11 @@ package auction_model_pkg;
   localparam int ROW_BUSY     = 1;
   localparam int ROW_RELEASED = 2;
 
-  // A row is reused only after its acknowledgment and its wheel removal, and
-  // the removal is internal, so a released row counts as surely free only
-  // after this many cycles.
+  // A row is free again once its close is acknowledged and its wheel unlink
+  // is done. The unlink is internal and can wait behind others for a time
+  // that the interface specification does not bound, so a released row
+  // counts as maybe free until a start takes it. Directed scenarios wait
+  // this many cycles before they rely on a freed row.
   localparam int ROW_MARGIN = 160;
 
   // The fence timeout fires when the cycle count reaches CONTROL; closes
@@ -266,7 +268,6 @@ package auction_model_pkg;
     auction_info open_map[int unsigned];
     int          row_state[4][256];
     longint      row_release_lo[4][256];
-    longint      row_release_hi[4][256];
     int unsigned next_serial;
 
     // closes and results
@@ -368,7 +369,6 @@ package auction_model_pkg;
       foreach (row_state[b, r]) begin
         row_state[b][r] = ROW_FREE;
         row_release_lo[b][r] = 0;
-        row_release_hi[b][r] = 0;
       end
       event_queue.delete();
       expiry_outstanding = 0;
@@ -710,14 +710,8 @@ package auction_model_pkg;
       end
     endfunction
 
-    function bit row_surely_free(int bank, int row, longint edge_start);
-      if (row_state[bank][row] == ROW_FREE)
-        return 1;
-      if (row_state[bank][row] == ROW_RELEASED && row_release_hi[bank][row] + ROW_MARGIN <= edge_start) begin
-        row_state[bank][row] = ROW_FREE;
-        return 1;
-      end
-      return 0;
+    function bit row_surely_free(int bank, int row);
+      return row_state[bank][row] == ROW_FREE;
     endfunction
 
     function bit row_maybe_free(int bank, int row, longint edge_result);
@@ -790,7 +784,7 @@ package auction_model_pkg;
           sure_row[b] = 256;
           if (permitted[b])
             for (int r = 0; r < 256; r++) begin
-              if (!sure_bank[b] && row_surely_free(b, r, st.edge_taken + 2)) begin
+              if (!sure_bank[b] && row_surely_free(b, r)) begin
                 sure_bank[b] = 1;
                 sure_row[b] = r;
               end
@@ -1107,7 +1101,6 @@ package auction_model_pkg;
       if (row_state[c.auction.bank][c.auction.row] == ROW_BUSY && !c.auction.open) begin
         row_state[c.auction.bank][c.auction.row] = ROW_RELEASED;
         row_release_lo[c.auction.bank][c.auction.row] = edge_lo;
-        row_release_hi[c.auction.bank][c.auction.row] = edge_hi;
       end
     endfunction
 

@@ -24,8 +24,8 @@ check_constrained
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
-# The core holds the synthesized cells and the macros at the planned
-# utilization, with a width of 1.5 times its height.
+# The core is the outline fixed at RTL freeze. Utilization is reported
+# against it, and the floorplan check holds it to the plan.
 set block      [ord::get_db_block]
 set cell_area  0.0
 set macro_area 0.0
@@ -39,16 +39,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-set site_width  0.054
-set row_height  0.270
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width  [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
+lassign $core_size core_width core_height
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
-utl::info FLW 20 [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+utl::info FLW 20 [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -65,9 +65,10 @@ set tie_low        {TIELOx1_ASAP7_75t_L L}
 # Floorplan
 # ---------------------------------------------------------------------------
 set site             asap7sc7p5t
-set utilization      0.56
-set aspect_ratio     1.5
 set core_margin      1.08
+# Outline fixed at RTL freeze (specification, section 8.1), 1.5:1 at 56% of
+# the cells and macros synthesized then
+set core_size        {185.49 123.66}
 set tap_cell         TAPCELL_ASAP7_75t_L
 set tap_distance     25
 set macro_row_halo   {2.16 2.16}

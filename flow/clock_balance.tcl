@@ -114,6 +114,7 @@ proc clock_balance::split_leaves {max_span} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set split 0
   set clones 0
+  set moved 0
   foreach node [array names sinks] {
     if {$node eq "ROOT"} continue
     # The builder's dummy loads have no output and stay on the original leaf
@@ -134,7 +135,22 @@ proc clock_balance::split_leaves {max_span} {
     set xs [lsort -integer [lmap point $points {lindex $point 0}]]
     set ys [lsort -integer [lmap point $points {lindex $point 1}]]
     set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
-    if {$span <= $max_span} continue
+
+    # The builder leaves some leaves at their tree node, far from the sinks
+    # (the close queue's entry groups, 70 um, on the RTL of release 1.4),
+    # and the long wire then slows every clock pin of the leaf after
+    # routing. Such a leaf moves to the centre of its sinks, so that the
+    # wire runs on its parent's net.
+    if {$span <= $max_span} {
+      set cx [expr {round([tcl::mathop::+ {*}$xs] / double($count))}]
+      set cy [expr {round([tcl::mathop::+ {*}$ys] / double($count))}]
+      lassign [$leaf getLocation] lx ly
+      if {double(abs($lx - $cx) + abs($ly - $cy)) / $dbu > $max_span / 2.0} {
+        $leaf setLocation $cx $cy
+        incr moved
+      }
+      continue
+    }
     set groups [expr {min($count, int(ceil($span / $max_span)))}]
     set clusters [kmeans $points $groups]
     set input [[$leaf findITerm A] getNet]
@@ -166,7 +182,7 @@ proc clock_balance::split_leaves {max_span} {
     }
     incr split
   }
-  utl::info FLW 111 "split $split leaf nets with $clones added leaf buffers"
+  utl::info FLW 111 "split $split leaf nets with $clones added leaf buffers, moved $moved leaf buffers to their sinks"
 }
 
 proc clock_balance::kmeans {points groups} {

@@ -64,8 +64,11 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 estimate_parasitics -global_routing
 
 # The rerouted repairs move the slack again; a second round takes up what
-# the first one left.
+# the first one left. Setup repair of the first round left data nets over
+# the slew limit (eight pins on the RTL of release 1.4), so the second round
+# repairs slew and capacitance again first.
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement

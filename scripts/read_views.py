@@ -30,6 +30,10 @@ INTERFACES = [("book engine",       "book_evt_data[0]", "book_cls_data[0]"),
 
 OUTPUT_LOAD_FF = 10.0
 
+# Hold margin that the top adds at every output of the block, in ps, for the
+# model's late clock-to-output (integration notes, section 11)
+HOLD_MARGIN_PS = {"SS": 20.0, "FF": 10.0}
+
 
 def fail(message):
     print(f"FAIL  {message}")
@@ -210,8 +214,13 @@ def main():
     parser.add_argument("--sdc", help="functional constraints without port drivers")
     parser.add_argument("--corners", default="SS FF")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--hold-margin", help="margins in ps in place of the stated ones, as SS=20,FF=10")
     args = parser.parse_args()
 
+    margins = dict(HOLD_MARGIN_PS)
+    if args.hold_margin:
+        margins.update({corner: float(value) for corner, value in
+                        (item.split("=") for item in args.hold_margin.split(","))})
     views = f"{args.out}/views"
     work = f"{args.out}/views_work/read"
     os.makedirs(work, exist_ok=True)
@@ -289,16 +298,30 @@ def main():
                     fail(f"{name} is missing from the {corner} view")
                 _, clock = liberty_arcs(pins[name])
                 ports += [name, clock or "clk", pins[name][2]["direction"]]
+        clocked = {name: liberty_arcs(pin) for name, pin in pins.items()
+                   if pin[2].get("direction") == "output"}
+        clocked = {name: (arcs, clock) for name, (arcs, clock) in clocked.items()
+                   if ("rising_edge", "rise") in arcs}
+        hold_ports = [item for name, (_, clock) in sorted(clocked.items()) for item in (name, clock)]
+        if corner in margins and not clocked:
+            fail(f"no clocked output in the {corner} view")
         results = openroad("scripts/read_views.tcl",
                            {"STEP": "timing", "DB": f"{args.out}/final.odb", "CORNER": corner,
                             "SDC": args.sdc or f"{args.out}/views_work/model_sdc/func.sdc",
-                            "SPEF": f"{views}/{args.design}_{corner}.spef", "PORTS": " ".join(ports)},
-                           args.threads, f"{work}/timing_{corner}.log", 1 + 3 * 4 * len(ports) // 3)
+                            "SPEF": f"{views}/{args.design}_{corner}.spef", "PORTS": " ".join(ports),
+                            "HOLD_PORTS": " ".join(hold_ports)},
+                           args.threads, f"{work}/timing_{corner}.log",
+                           1 + 3 * 4 * len(ports) // 3 + 2 * len(clocked))
         timing = {}
+        earliest = {}
         for result in results:
             if result[0] == "routed":
                 print(f"routed database at {corner}: {' '.join(result[1:])}")
                 status |= result[4] != "0" or result[6] != "0"
+                continue
+            if result[0] == "hold":
+                _, port, edge, value = result
+                earliest[(port, edge)] = None if value == "none" else float(value)
                 continue
             label, port, direction, delay, edge, value = result
             timing[(label, port, delay, edge)] = None if value == "none" else float(value)
@@ -335,6 +358,30 @@ def main():
                               f"{difference} {shown} {added}{mark}")
                         interface = ""
         print()
+
+        # The model's late clock-to-output against each output's earliest
+        # arrival: what the top's hold margin must cover
+        gaps = []
+        for name, (arcs, _) in clocked.items():
+            for edge in ("rise", "fall"):
+                arrival = earliest.get((name, edge))
+                if arrival is None or ("rising_edge", edge) not in arcs:
+                    print(f"  {name} {edge}: no earliest arrival or no model arc   <- differs")
+                    status = 1
+                    continue
+                gaps.append((arcs[("rising_edge", edge)] - arrival, name, edge))
+        if gaps:
+            largest, name, edge = max(gaps)
+            smallest = min(gaps)[0]
+            margin = margins.get(corner)
+            mark = ""
+            if margin is not None and largest > margin:
+                mark = "   <- exceeds the top's hold margin"
+                status = 1
+            stated = f"margin {margin:g} ps" if margin is not None else "no margin stated"
+            print(f"Hold gap at {corner}: {len(clocked)} clocked outputs, model over earliest arrival "
+                  f"{smallest:.1f} to {largest:.1f} ps (largest at {name} {edge}), {stated}{mark}")
+            print()
     return status
 
 

@@ -228,5 +228,19 @@ foreach side {early late} {
 }
 measure nominal
 
+# Earliest clock-to-output of every clocked output, which the model's one
+# late arc stands for at the top
+foreach {port clock} $::env(HOLD_PORTS) {
+  set_output_delay 0 -clock $clock [get_ports $port]
+  foreach edge {rise fall} {
+    set ends [find_timing_paths -${edge}_to [get_ports $port] -path_delay min]
+    if {![llength $ends]} {
+      puts "result hold $port $edge none"
+      continue
+    }
+    puts [format "result hold %s %s %.2f" $port $edge [sta::time_sta_ui [[[lindex $ends 0] path] arrival]]]
+  }
+}
+
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 measure driver

@@ -112,8 +112,9 @@ block, so all are rated serious. They are listed below in the same form.
         close's tag.                                            specification, section 7.4).
    S4   An expiry waiting for a slot closes a new      serious  A waiting expiry is cancelled when its     test=timebase, directed    passed
         auction that has reused its row.                        auction closes (interface specification,   (room contest, cancel
-                                                                section 6.6).                              before reuse); group
-                                                                                                           stage model
+                                                                section 6.6). The walker's own path to     before reuse);
+                                                                the same fault is W1.                      test=expiry_load (W1);
+                                                                                                           group stage model
    S5   With the close queue full, the book link       serious  The book engine must return fences without test=backpressure, close   passed
         stalls, and a book engine that holds its fence          waiting for the event link (interface      link model
         until an event is accepted deadlocks.                   specification, section 5.4).
@@ -126,7 +127,41 @@ block, so all are rated serious. They are listed below in the same form.
                                                                 section 9.2).
    ==== ============================================== ======== ========================================== ========================== ======
 
-4 Coverage
+4 Findings on release 1.3
+=========================
+
+Three more faults were found in the RTL of release 1.3 by cases worked
+through it (W1 to W3). Each broke a stated rule, and each has a directed
+test that failed on that RTL and passes on the repaired one. The repair of
+W3 changes the wheel engine's queues (specification, section 6). That
+change was not read apart from these cases; the bench runs, coverage and
+mutants cover it.
+
+.. table:: Findings on release 1.3
+
+   ==== ============================================== ======== ========================================== ========================== ======
+   No.  Failing case                                   Severity Fix                                        Covered by                 Status
+   ==== ============================================== ======== ========================================== ========================== ======
+   W1   A quote closes the last of four auctions due   serious  A pass is dropped and its slot read again  test=expiry_load: the      passed
+        in one slot while the walker works down the             when an unlink completes for the member    directed case and a
+        slot. Its fence returns at once, and a start            that it is about to follow, for the next   random phase of closes
+        of the same series takes the row. The walker            member of a member found due, or for the   just before the tick,
+        follows the old tail's stale link into the row          pass's tail (specification, section 6).    quick fences and reuse
+        and closes the new auction a tick early.
+        A member checked as its unlink completes
+        entered the due queue the same way.
+   W2   After the 32-bit timebase wraps, the walker's  serious  The walker advances while the timebase     test=timebase: a wrap      passed
+        tick stays at 0xFFFF and no auction expires             leads its tick by 1 to 2^31 - 1 ticks, so  with windows of 10 to 200
+        again.                                                  the wrap is one more tick (interface       ticks, WALKER_TICK read
+                                                                specification, sections 2.3, 6.3, 6.4).    across it
+   W3   120 one-close events at every round with       lesser   Appends and unlinks wait in queues of      test=backpressure: both    passed
+        prompt fences: after 27 events the wheel                their own, 4 and 64 entries, and the book  cases, rounds checked
+        engine's work queue of 12 decisions holds the           link keeps a margin of 16 unlinks, which   against the close queue's
+        book link while the close queue is nearly               only more than 48 waiting unlinks take     credits
+        empty (4.56 cycles an event).                           away (specification, sections 5 and 6).
+   ==== ============================================== ======== ========================================== ========================== ======
+
+5 Coverage
 ==========
 
 Bench runs are named by the plusarg that selects them (``+test=NAME``). The

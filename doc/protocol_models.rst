@@ -63,7 +63,7 @@ Its sizes are listed below.
    Item                 Model      Block
    ==================== ========== ===========
    Fence tags           4          256
-   Close queue          2          16 to 48
+   Close queue          2          20 to 48
    Result queue         2          8
    Fences in transit    3          unbounded
    Host transfers       1          1

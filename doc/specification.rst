@@ -292,11 +292,14 @@ ends, and steps it one slot at a time while the timebase is ahead of it,
 that is, while the 32-bit difference of timebase and tick, read as a signed
 number, is positive. In each slot it expires the head while the head is open
 and its expiry tick equals the tick's bits [15:0], then looks at the next
-head. A closed head whose unlink is pending is skipped. The pass over a slot
-is read again from the slot word when an unlink in that slot completes
-during the pass, and a member whose unlink completes in the cycle of its
-check is never taken, so no expiry is offered for a row whose unlink has
-completed. The wrap of the timebase from 0xFFFFFFFF to 0 sets
+head. A closed head whose unlink is pending is skipped. A pass holds links
+that it read earlier: the next member to follow, and the slot's tail, to
+which the tail's predecessor still links once the tail is unlinked. When an
+unlink completes during the pass for the member about to be followed, for
+the next member of a member just found due, or for the pass's tail, the
+pass is dropped and the slot read again. A member whose unlink completes in
+the cycle of its check is therefore never taken, and no expiry is offered
+for a row whose unlink has completed. The wrap of the timebase from 0xFFFFFFFF to 0 sets
 ``time_backward`` and is walked as a forward step of one tick. Any other
 backward step sets ``time_backward`` and holds the walker until the
 timebase is ahead again. A forward step of 2^31 ticks or more also holds it.
@@ -381,13 +384,14 @@ an inverting output, so a chain inverts the data of some stages.
 ---------------------
 
 The core is a rectangle of 1.5:1 at 56% utilization of cells and macros.
-The plan's outline is about 188 um by 125 um (section 10.1). The flow sizes
-the outline from the synthesized netlist, before taps are inserted. The RTL
-was frozen at commit db96727 with 42,282 synthesized cells, and the outline
-has since been a die of 187.65 x 125.82 um and a core of 185.49 x 123.66 um
-(458 rows), 1.08 um in from every die edge. The row count, and with it the
-outline, stays the same while the cells' LEF area is between 5,444 and
-5,499 um2. A later RTL change needs a reason from a report, a review or a
+The plan's outline is about 188 um by 125 um (section 10.1). The RTL was
+frozen at commit db96727 with 42,282 synthesized cells, and the outline,
+sized then from that netlist, is a die of 187.65 x 125.82 um and a core of
+185.49 x 123.66 um (458 rows), 1.08 um in from every die edge. The flow
+takes this core from its settings. The repairs of the design review's
+section 4 moved the freeze to commit f5f73c5, whose cells have 5,641.7 um2
+of LEF area, so the cells and macros fill 56.7% of the core at the
+floorplan. A later RTL change needs a reason from a report, a review or a
 failing test. All positions below are in um from the die's south-west
 corner, the origin of the block's abstract.
 

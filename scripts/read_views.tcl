@@ -229,11 +229,13 @@ foreach side {early late} {
 measure nominal
 
 # Earliest clock-to-output of every clocked output, which the model's one
-# late arc stands for at the top
+# late arc stands for at the top. Only paths launched by registers count;
+# the model keeps paths from inputs as combinational arcs.
+set launch_pins [all_registers -clock_pins]
 foreach {port clock} $::env(HOLD_PORTS) {
   set_output_delay 0 -clock $clock [get_ports $port]
   foreach edge {rise fall} {
-    set ends [find_timing_paths -${edge}_to [get_ports $port] -path_delay min]
+    set ends [find_timing_paths -from $launch_pins -${edge}_to [get_ports $port] -path_delay min]
     if {![llength $ends]} {
       puts "result hold $port $edge none"
       continue

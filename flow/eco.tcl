@@ -245,23 +245,26 @@ write_db $out_dir/eco_flavour.odb
 # ---------------------------------------------------------------------------
 # Repair with the router open
 # ---------------------------------------------------------------------------
-# The extraction here is sign-off's own, so small margins serve. Unchanged
+# The extraction here is sign-off's own, but new wires are estimated until
+# they are routed: a hold buffer's wire read 5.5 ps less slack routed than
+# estimated (run release-1.4-b), so hold keeps 10 ps in hand. Unchanged
 # cells are locked, so that only new and resized cells move; pin swaps and
 # buffer removal are left out, since they rewire cells that stay.
-set eco_setup_margin_ps 5
-set eco_hold_margin_ps  5
+set eco_hold_margin_ps  10
 
 if {$setup >= 0 && $hold >= 0 && $slew_misses == 0 && $cap_misses == 0} {
   utl::info FLW 91 "routed database meets timing, no ECO round"
   exit
 }
 
-# On run route-1 a round repaired to +5 ps on these figures, and sign-off's
-# extraction of the rerouted result then read -105 ps against -87 ps before,
-# since new and resized cells are timed on wire-load estimates here. The
-# round therefore runs only when asked for (ECO_ROUND=1).
-if {![info exists ::env(ECO_ROUND)] || $::env(ECO_ROUND) ne "1"} {
-  utl::info FLW 91 "ECO round not requested (ECO_ROUND), routed database passed on"
+# On run route-1 a round repaired setup to +5 ps on these figures, and
+# sign-off's extraction of the rerouted result then read -105 ps against
+# -87 ps before, since new and resized cells are timed on wire-load
+# estimates here. Setup is therefore left to the flavour step above, and
+# the round repairs slew, capacitance and hold only, and only while setup
+# is met.
+if {$setup < 0} {
+  utl::info FLW 91 "setup missed after the flavour step, no ECO round, routed database passed on"
   exit
 }
 
@@ -285,8 +288,22 @@ foreach inst [$block getInsts] {
   }
 }
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_pin_swap -skip_buffer_removal
+
+# The spare flops are dont_touch, and hold repair stops (RSZ-3009) on a
+# scan link that one of them drives; their scan links missed hold by up to
+# 3.8 ps at FF on run release-1.4-b, across clock branches 50 ps apart. The
+# mark is lifted for the repair, which only adds buffers, and set again.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_dff_* [$inst getName]] && [$inst isDoNotTouch]} {
+    lappend spare_flops $inst
+    $inst setDoNotTouch 0
+  }
+}
 repair_timing -hold -hold_margin $eco_hold_margin_ps
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
 
 # A resized cell may now overlap its neighbours, so it moves too.
 foreach inst $unchanged {

@@ -189,3 +189,11 @@ of commit 2792d1c. Those runs are simulations without delays, so they cannot
 show the race of S6 itself. They show that the AHB side holds the fall back by
 two edges, that a fall in any cycle of an access gives either the requested
 access or none, and that the reset acts within its minimum length.
+
+W1 to W3 stand at passed because their tests failed on the RTL of release
+1.3 and pass on the repaired RTL (run function-1.4), and the twelve bench
+runs, coverage, mutants and the gate-level runs pass in release 1.4's
+sign-off (run release-1.4-b, commit b20118d). W3 is passed for the bursts
+that its case names. Events that each close two or more auctions still
+hold the book link on the wheel engine's unlink queue while the close
+queue has room, which the README lists as open.

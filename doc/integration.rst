@@ -14,21 +14,14 @@ price-improvement auctions of one matching engine and sends their closes to
 the book engine. The chip carries eight copies, one for each matching
 engine, all of this one layout. The block has one level: it is hardened
 flat, holds no hardened partition, and so needs no flat timing across a
-hierarchy and no sharing of its IR limit between levels. The figures of
-this document come from run route-3 (the flow of commit e8219c1) unless a
-row names another source. Release 1.2 (commit a07da5e, run
-release-1.2-2) is signed off and is the layout to integrate: it has the
-same netlist, outline, macro places, pins and bumps as release 1.1
-(commit e0c1359, whose layout equals route-3's with one net routed again
-by run eco-2), a stronger M8 and M9 mesh (section 9), and a placement and
-tree that differ slightly. The clock trees below and the drop and power of
-section 9 are given for release 1.2; the pin and port-budget tables are
-route-3's, which release 1.2 keeps. Release 1.3 (commit 8dbcb48, run
-release-1.3-4) is signed off and is now the layout to integrate. It keeps
-release 1.2's netlist, outline, macro places, pins, bumps and supply grid,
-adds 672 spare cells in the base layers (section 13), and swaps threshold
-flavours after routing (the tree's dummy loads to LVT, the LVT cells of
-paths under 60 ps to SLVT). Its figures are in section 15.
+hierarchy and no sharing of its IR limit between levels. Release 1.4
+(commit b20118d, run release-1.4-b) is the layout to integrate. It keeps
+release 1.3's outline, macro places, pins, bumps, supply grid and spare
+plan, and carries the repaired RTL of the design review's section 4, so
+its netlist, placement and trees are new. The figures of this document are
+release 1.4's unless a table names another run; those of ports, pins and
+the grid are unchanged from earlier runs, which the table names. Section
+15 compares release 1.4 with release 1.3.
 
 2 Outline and pins
 ==================
@@ -70,25 +63,26 @@ delays below let the top balance its own tree against the block's, and the
 port budgets count from the mean register arrival, so a top that delivers
 each clock at its port can use them as given.
 
-.. table:: Clock trees (release-1.2-2, extracted)
+.. table:: Clock trees (release-1.4-b, extracted)
 
    ====== ====== ============== ============== ============== ==========
    Clock  Corner Insertion min  Insertion mean Insertion max  Skew
    ====== ====== ============== ============== ============== ==========
-   clk    SS     319.2 ps       342.4 ps       383.2 ps       64.0 ps
-   clk    FF     174.1 ps       188.8 ps       220.3 ps       46.2 ps
-   hclk   SS     77.0 ps        107.0 ps       119.5 ps       42.4 ps
-   hclk   FF     42.6 ps        59.2 ps        65.9 ps        23.3 ps
+   clk    SS     393.5 ps       425.9 ps       487.3 ps       93.8 ps
+   clk    FF     221.3 ps       245.1 ps       293.7 ps       72.4 ps
+   hclk   SS     80.9 ps        113.3 ps       130.0 ps       49.1 ps
+   hclk   FF     44.1 ps        62.4 ps        72.2 ps        28.2 ps
    ====== ====== ============== ============== ============== ==========
 
-The skew between the registers at the ports and the mean arrival, which
-the port budgets depend on, is 16.9 ps at SS, 16.0 ps at TT and 15.3 ps at
-FF for ``clk`` (limit 62.5 ps), and 27.8, 21.5 and 17.9 ps for ``hclk``
-(limit 125 ps). The mean register arrival is 321 ps at SS and 201.7 ps at
-FF for ``clk``, and 99.9 and 63.4 ps for ``hclk`` (sign-off's figures). The
-worst clock-pin slew is 37.2 ps at TT. The ``clk`` tree is balanced by 502
-``BUFx2`` pads (specification, section 10.9). Release 1.1's figures
-(route-3) differ by at most 1 ps.
+The ``clk`` tree misses the specification's limits of 75 ps of skew and
+400 ps of insertion at SS (README). The skew between the registers at the
+ports and the mean arrival, which the port budgets depend on, is 47.9 ps
+at SS, 44.4 ps at TT and 42.4 ps at FF for ``clk`` (limit 62.5 ps), and
+30.1, 23.5 and 19.8 ps for ``hclk`` (limit 125 ps). The mean register
+arrival is 400.4 ps at SS and 261.2 ps at FF for ``clk``, and 105.9 and
+66.8 ps for ``hclk`` (sign-off's figures). The worst clock-pin slew is
+36.8 ps at TT. The ``clk`` tree is balanced by 718 ``BUFx2`` pads
+(specification, section 10.9).
 
 4 Port budgets
 ==============
@@ -166,13 +160,12 @@ listed below. The scan flip-flop has only an inverting output, so a chain
 inverts the data of some stages. The eight copies bring 64 chains to the
 chip.
 
-.. table:: Scan chains (route-2)
+.. table:: Scan chains (release-1.4-b)
 
    ======== ====== ============
    Chains   Clock  Length
    ======== ====== ============
-   0 to 2   clk    1,156 each
-   3 to 6   clk    1,155 each
+   0 to 6   clk    1,192 each
    7        hclk   79
    ======== ====== ============
 
@@ -221,6 +214,9 @@ preview to the digits printed.
    release 1.2   TT     6.32 mV, 0.903%       8.03 mV, 1.147%       release-1.2-2, sign-off
    release 1.2   SS     6.95 mV, 1.10%        8.86 mV, 1.41%        release-1.2-2, project check;
                                                                     no pin over 3%
+   release 1.4   TT     6.38 mV, 0.911%       8.08 mV, 1.154%       release-1.4-b, sign-off
+   release 1.4   SS     7.02 mV, 1.11%        8.90 mV, 1.41%        release-1.4-b, project check;
+                                                                    no pin over 3%
    ============= ====== ===================== ===================== ==============================
 
 TT is 0.7 V and 25 C, the sign-off command's corner for power and drop, at
@@ -244,9 +240,10 @@ clock gates 0.06), registers 2.18 mW, logic 3.30 mW, SRAMs 25.3 + 19.0 mW.
 The cells leak 0.17 mW at TT and 1.32 mW at SS 100 C; the SRAM views give
 leakage only at TT (0.13 mW each).
 
-The chip should budget the sign-off figure, 52.3 mW a copy at TT for
-release 1.2 and 52.46 mW for release 1.3 (section 15), which is also the
-power at which the drop is signed off. It counts each SRAM's
+The chip should budget the sign-off figure, 53.05 mW a copy at TT for
+release 1.4 (section 15), which is also the power at which its drop is
+signed off. The project's power check gives the cells of release 1.4 8.6
+mW at TT (27.58 mW with the SRAM estimates). It counts each SRAM's
 Liberty power and the requirements' estimate, and so holds if the estimate
 is read as the SRAMs' whole power (then 27 mW a copy) or as an addition to
 the views' own figure. The SRAMs set the block's power: the clock tree,
@@ -284,6 +281,25 @@ synchronously to ``hclk``; the book engine's fence rule of section 6; a
 ``tbase_time`` synchronous to ``clk``; bumps over the block at the pitch and
 pad of section 9; the 17 scan ports; and a placement on its routing grid.
 
+The timing models of section 12 carry one clock-to-output arc at each
+output, the late one, so they are optimistic for hold at the top. The top
+therefore times every path that starts at an output of the block with a
+hold requirement larger than its own by the margin below, or it times the
+block flat with the netlist and SPEF views instead of the models.
+
+.. table:: Hold margin at the block's outputs
+
+   ====== ========= ===================================================
+   Corner Margin ps Model over earliest arrival, run release-1.4
+   ====== ========= ===================================================
+   SS     30        6.2 to 26.6 ps (largest at ``book_cls_data``)
+   FF     15        2.5 to 13.5 ps (largest at ``book_cls_data``)
+   ====== ========= ===================================================
+
+``make read-views`` times the earliest arrival at every clocked output and
+fails when the model's arc exceeds it by more than the margin at any of
+them.
+
 12 Hand-off views
 =================
 
@@ -309,11 +325,11 @@ The Liberty arcs are nominal: they carry no derate and no clock
 uncertainty, so the top applies its own. Setup and hold in the models agree
 with the block's own timing to 0.1 ps, and clock-to-output to 2.3 ps at SS
 and 1.6 ps at FF, at the same conditions (views of route-2's layout). The
-models give the late clock-to-output only, so for hold at the top they are
-8.7 to 15.5 ps optimistic at SS and 3.7 to 7.3 ps at FF against the early
-path. The netlist and SPEF views are written straight from the final
-database, whose port nets carry their ports' names, and every loaded net is
-annotated when OpenROAD or sta reads them. The maximum delay on ``rst_n`` is not in the model, and the top must
+models give the late clock-to-output only, so the top adds the hold margin
+of section 11 at the outputs. The netlist and SPEF views are written
+straight from the final database, whose port nets carry their ports'
+names, and every loaded net is annotated when OpenROAD or sta reads them.
+The maximum delay on ``rst_n`` is not in the model, and the top must
 constrain it. The kit's extraction rules have one corner, so the three
 SPEF files hold the same values.
 
@@ -379,51 +395,43 @@ skew is then judged by the fix's own sign-off.
 14 ECO rehearsal
 ================
 
-The stage was rehearsed with the function unchanged, first on the final
-database of run release-1.3-2 (run eco-4), then on the release's own (run
-eco-6). Each time a register of the close queue and the 8 gates of its D
+The stage was rehearsed with the function unchanged on release 1.3's
+databases, first that of run release-1.3-2 (run eco-4), then that of
+release 1.3 itself (run eco-6, commit 8dbcb48, patch
+``eco/rehearsal.patch``). Release 1.4's database has not been rehearsed,
+and that patch names release 1.3's cells. Each time a register of the
+close queue and the 8 gates of its D
 cone were built again on 12 spares, and the replaced cells stay in place
 with their inputs tied. On the release database the stage took 31
 minutes at 4 threads, one pin-access retry included, and ``signoff`` gave
 SIGNOFF PASS with 29 checks passed, ``frozen`` among them: no cell added,
 removed, resized or moved, 116 nets with other wires and 3 new ones,
 setup at SS +62.8 ps (+62.7 before) and hold at FF +3.87 ps (+2.95
-before). That rehearsal is a proof of the stage on the delivered layout,
-not a delivered fix.
+before). That rehearsal is a proof of the stage on release 1.3's layout, not a
+delivered fix.
 
-15 Release 1.3 figures
+15 Release 1.4 figures
 ======================
 
-Run release-1.3-4 (commit 8dbcb48), ``signoff``'s figures unless named.
+Run release-1.4-b (commit b20118d), ``signoff``'s figures unless named.
 
-.. table:: Release 1.3 against release 1.2
+.. table:: Release 1.4 against release 1.3
 
    ============================== ======================= =======================
-   Figure                         release 1.3             release 1.2
+   Figure                         release 1.4             release 1.3
    ============================== ======================= =======================
-   setup at SS / TT / FF ps       +62.7 / +209.0 / +290.0 +57.0 / +209.0 / +290.8
-   hold at SS / TT / FF ps        +29.8 / +16.0 / +2.95   +14.9 / +8.7 / +4.47
-   power at TT mW                 52.463                  52.35
-   drop VDD / VSS (sign-off, TT)  0.903% / 1.148%         0.903% / 1.147%
-   drop VDD / VSS at SS (project) 1.10% / 1.41%           1.10% / 1.41%
-   clock-pin slew ps              48.4                    37.2
-   clk skew / insertion at SS ps  57.9 / 372.8            64.0 / 383.2
-   port skew at SS ps             21.4                    16.9
-   SLVT share                     5.6%                    6.4%
-   placed cells                   50,960                  50,296
+   setup at SS / TT / FF ps       +64.9 / +222.5 / +286.9 +62.7 / +209.0 / +290.0
+   hold at SS / TT / FF ps        +29.3 / +16.7 / +8.69   +29.8 / +16.0 / +2.95
+   power at TT mW                 53.048                  52.463
+   drop VDD / VSS (sign-off, TT)  0.911% / 1.154%         0.903% / 1.148%
+   drop VDD / VSS at SS (project) 1.11% / 1.41%           1.10% / 1.41%
+   clock-pin slew ps              36.8                    48.4
+   clk skew / insertion at SS ps  93.8 / 487.3            57.9 / 372.8
+   port skew at SS ps             47.9                    21.4
+   SLVT share                     6.6%                    5.6%
+   placed cells                   53,899                  50,960
    ============================== ======================= =======================
 
-Hold at FF is set by the scan link between two spare flops
-(``spare_c31_dff_0`` to ``spare_c33_dff_0``); the design's own registers
-hold +8.87 ps or more there. The block's power at TT is 0.11 mW above
-release 1.2's; the spares account for it: their cells draw 0.053 mW and
-their flops' share of the clock tree 0.113 mW, less the 0.058 mW that the
-tree's dummy loads in LVT save (run power-1). Release 1.3 meets its power
-target with the spare flops' clock share counted as the spares' own; read
-as the spare cells alone, the bar would be 52.400 mW and the release is
-0.063 mW over it. Three flavour trials on the routed database reached
-about 52.45 mW at best; the rest lies in the clock tree, which is SLVT for
-the insertion and hold limits (run power-1). The chip should budget the
-sign-off figure above for each copy. A metal-only fix changes none of
-these figures but the timing and power of the nets it touches, which its
-own sign-off gives.
+The repaired RTL adds the wheel engine's append and unlink queues, so the
+netlist, the placement and the trees differ from release 1.3's; the
+outline, macros, pins, bumps, grid and spare plan are the same.

@@ -845,8 +845,20 @@ checks both, and fills the rows again, since fill follows the implant of
 its neighbours. The margin keeps sign-off's setup at SS above the target of
 +45.8 ps, where the flow's extraction read 1.7 to 1.8 ps below sign-off's.
 On release-1.3-b's routed database it swapped 61 cells and gave +62.2 ps
-at sign-off (run flavour-1); in release 1.3 it swapped 518 dummy loads and
-56 cells (run release-1.3-4).
+at sign-off (run flavour-1); in release 1.4 it swapped 514 dummy loads and
+189 cells (run release-1.4-b).
+
+What remains after the swap, slew, capacitance and hold misses, is
+repaired in a round on the same extraction while setup is met. Cells that
+stay are locked, and new and resized cells are routed with their nets
+(``flow/eco_route.tcl``). The round leaves setup alone, since its setup
+repair timed new cells on estimates and made setup worse in run route-1.
+Hold keeps 10 ps in hand there, since a hold buffer's new wire read 5.5 ps
+less slack routed than estimated, and the spare flops lose their
+dont_touch mark for hold repair, so that their scan links can take
+buffers. In release 1.4 the round added or resized 28 cells and took the
+routed hold from -3.8 to +9.3 ps and 11 slew misses to none (run
+release-1.4-b).
 
 10.8 Scan enable tree
 ---------------------

@@ -59,10 +59,17 @@ count of sign-off's drc and routing checks.
    release 8dbcb48    GDS       +62.7  0     +2.95  0        0       14,622       2026-12-24-release-1.3-4.rst
    -1.3-4
    eco-6   8dbcb48    ECO       +62.8  0     +3.9   --       0       14,622       2026-12-24-eco-6.rst
+   release f5f73c5    GDS       +51.0  0     -1.7   0        0       14,910       2026-12-25-release-1.4-a.rst
+   -1.4-a
+   release eb3b2cc,   GDS       +64.9  0     +8.69  0        0       14,911       2026-12-25-release-1.4-b.rst
+   -1.4-b  b20118d
    ======= ========== ========= ====== ===== ====== ======== ======= ============ =========================
+
+Release 1.4's area is the cells' and the macros' area by sign-off.
 
 2 Function runs
 ===============
 
 The runs of the testbench, its mutants and the protocol models that decided
-something are recorded in 2026-12-22-function.rst.
+something are recorded in 2026-12-22-function.rst, and the tests of
+findings W1 to W3 in 2026-12-25-function-1.4.rst.

@@ -77,10 +77,16 @@ mW for release 1.3 on its own netlist; the difference was not broken down.
 
 ## Closed and open
 
-Closed: findings W1 to W3 with their tests, the interface specification,
-the specification and the integration notes, the outline fixed in the flow,
-the ECO stage's round for slew and hold, and the read-back of the timing
-models against the top's hold margin.
+Closed: findings W1 to W3 with their tests (W3 for the bursts that it
+names), the RTL, the testbench and reference model (twelve runs, 100% of
+lines and branches, 30 of 30 and 19 of 20 mutants), the Murphi models, the
+interface specification, the specification and the design review table,
+the constraints of both modes, the flow from RTL to GDS at the outline
+fixed at RTL freeze, the spare cells and their reach check, the ECO stage
+with its flavour step and its round for slew and hold, every `signoff`
+check, every project check but `check-skew-final`, and the hand-off views,
+read back against the top's hold margin. The metal-only ECO stage was
+rehearsed on release 1.3's database only (below).
 
 Open and known weaknesses:
 

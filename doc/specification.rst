@@ -606,7 +606,8 @@ channel, so its pair is c32 and c33 there.
 
 On the final database every logic cell is within 21.4 um of a spare of
 each gate kind and within 21.1 um of a spare flip-flop (``check-spares``,
-runs release-1.3-b and release-1.3-4). The spares take 87.9 um2, 1.25% of the logic cells'
+runs release-1.3-b and release-1.3-4), and within 21.4 um of both in
+release 1.4 (run release-1.4-b). The spares take 87.9 um2, 1.25% of the logic cells'
 area and 1.34% of their count (50,208), and raise the placed utilization
 of the core from 62.9% to 63.7%. Their own power on the workload is
 0.053 mW at TT and 0.049 mW at SS, of which leakage is 0.0007 mW at TT and
@@ -900,6 +901,11 @@ itself once the tree is built (``flow/clock_balance.tcl``), as follows.
   split. Its buffer is cloned once for each 50 um, and each copy drives the
   nearest sinks from their centre. This bounds the clock-pin slew, which
   reached 85.6 ps on such a leaf on run route-2.
+- A leaf whose sinks span less than that but which stands more than 25 um
+  from their centre moves there, so that its long wire runs on its
+  parent's net. The builder had left the close queue's entry leaves about
+  70 um from their sinks, and the clock-pin slew reached 284 ps on them
+  after routing (run release-1.4-a).
 - The latest arrival at SS, before any pad, is the target. From the root
   down, each tree node whose whole branch arrives early is given
   ``BUFx2`` pads (SLVT, about 21 ps each at SS) ahead of its input, in whole
@@ -909,8 +915,10 @@ itself once the tree is built (``flow/clock_balance.tcl``), as follows.
 
 Timing repair then runs with both corners loaded. A second balance on
 global-routing estimates was tried (run cts-2) and did not converge, so the
-pads are set on placement estimates only. The figures of the tree are given in
-the README for the run that made them.
+pads are set on placement estimates only. In release 1.4 the routed tree
+reads 40 to 100 ps later than that balance and misses the 75 ps skew and
+400 ps insertion limits at SS (run release-1.4-b). The figures of the tree
+are given in the README for the run that made them.
 
 11 Sign-off plan
 ================

@@ -126,3 +126,31 @@ reads 97.3 ps. The move met the clock-pin slew limit (36.8 ps at TT,
 against 284 ps on 174 pins in run release-1.4-a) but did not shorten the
 close queue's subtrees, whose entry registers spread over the middle and
 bottom east. This is the second attempt; the miss is open.
+
+The same pin's path at placement estimates (``cts.odb``) and routed
+(``final.odb`` with its SPEF), read after the run, shows where the time
+goes. No cell on it moved between the two. The stage behind
+``clkbuf_2_3_0`` of entry group 25 drove 8.7 fF estimated and 39.1 fF
+routed, and its wire is 177.1 um long for a half perimeter of 47.6 um:
+the driver stands in the channel west of ``u_context_bank3_a`` and its
+loads north-east of the macro, which obstructs M1 to M4, and the route
+goes round it. Of the 1,309 clock nets with a half perimeter of 5 um or
+more, 23 are routed more than twice as long, all but one of them stages of
+the close queue's entry subtrees. The one other is the ``clk`` port's own
+net, 143.1 um routed for 9.0 um, which takes the root from 48.7 to 73.9 ps
+for every pin. The balance sees neither detour, since placement estimates
+run straight. Not yet tried: tree nodes kept out of the macro channels, or
+the balance on global-routing estimates for these nets alone.
+
+.. table:: Latest clk pin at SS, placement estimate against routed (ps)
+
+   ================================================= ========= ======
+   Stage                                             Estimate  Routed
+   ================================================= ========= ======
+   ``clk`` port net                                  48.7      73.9
+   root to clock gate of entry group 25              209.1     232.2
+   gate to ``clkbuf_2_3_0``                          52.0      55.2
+   ``clkbuf_2_3_0`` net and pad ``clkpad_93``        26.7      97.4
+   leaf and its wire                                 26.1      28.6
+   total                                             362.6     487.3
+   ================================================= ========= ======

@@ -96,9 +96,12 @@ Open and known weaknesses:
   release-1.4-a read 92.5 and 502.9 ps). The tree is balanced to 31.8 ps
   on placement estimates and reads 40 to 100 ps later after routing; the
   latest pin sits behind a close-queue subtree stage whose long wire reads
-  97.3 ps routed. Moving leaf buffers next to their sinks met the
-  clock-pin slew limit but not this. Why the routed tree reads so far from
-  its estimate is not found. `signoff`'s timing, slew and clock checks
+  97.3 ps routed: its driver stands in the channel west of
+  `u_context_bank3_a` and the route goes round the macro (177 um for a
+  half perimeter of 48 um), and the `clk` port's own net is routed 143 um
+  for 9 um, which the placement estimates behind the balance do not see
+  (run record). Moving leaf buffers next to their sinks met the
+  clock-pin slew limit but not this. `signoff`'s timing, slew and clock checks
   pass with the routed tree. Two attempts. The list of open items that
   `signoff` reads takes only the specification's rows, so this miss is
   listed here, and `make signoff` ends with a failure on it.

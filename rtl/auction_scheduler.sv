@@ -206,7 +206,6 @@ module auction_scheduler #(
   logic [15:0]      walker_tick;
   logic             time_backward_pulse;
   logic             wheel_room_side;
-  logic             wheel_room_unlink;
   logic             expiry_valid;
   logic [9:0]       expiry_auction;
   logic [27:0]      expiry_series;
@@ -262,7 +261,6 @@ module auction_scheduler #(
     .phase                (phase),
     .clear_busy           (clear_busy),
     .room_event           (room_event),
-    .wheel_room           (wheel_room_unlink),
     .book_evt_valid       (book_evt_valid),
     .book_evt_ready       (book_evt_ready),
     .book_evt_data        (book_evt_data),
@@ -483,7 +481,13 @@ module auction_scheduler #(
     .open_auctions        (open_auctions)
   );
 
-  wheel_engine u_wheel_engine (
+  // Unlinks of closed auctions wait here in close order. The close sequencer
+  // keeps the queue from filling, so its depth leaves the book link alone.
+  localparam int UNLINK_DEPTH = 64;
+
+  wheel_engine #(
+    .UNLINK_DEPTH (UNLINK_DEPTH)
+  ) u_wheel_engine (
     .clk                 (clk),
     .reset               (reset),
     .scan_en             (scan_en),
@@ -502,7 +506,6 @@ module auction_scheduler #(
     .push_expiry         (push_expiry),
     .reserve_start       (wheel_reserve),
     .room_side           (wheel_room_side),
-    .room_unlink         (wheel_room_unlink),
     .expiry_valid        (expiry_valid),
     .expiry_auction      (expiry_auction),
     .expiry_series       (expiry_series),
@@ -545,9 +548,12 @@ module auction_scheduler #(
     .head_pop       (head_pop)
   );
 
-  close_sequencer u_close_sequencer (
+  close_sequencer #(
+    .UNLINK_AHEAD (UNLINK_DEPTH - CLOSE_QUEUE_DEPTH)
+  ) u_close_sequencer (
     .clk                  (clk),
     .reset                (reset),
+    .unlink_done          (unlink_done),
     .head_valid           (head_valid),
     .head_entry           (head_entry),
     .head_pop             (head_pop),

@@ -2,9 +2,15 @@
 // close_sequencer.sv: one allocation in flight, fence tags
 // ---------------------------------------------------------------------------
 
-module close_sequencer (
+module close_sequencer #(
+  // loaded closes that may still wait for their wheel unlink
+  parameter int UNLINK_AHEAD = 16
+) (
   input  logic        clk,
   input  logic        reset,
+
+  // wheel unlink of a closed auction
+  input  logic        unlink_done,
 
   // close queue head
   input  logic        head_valid,
@@ -79,6 +85,11 @@ module close_sequencer (
   logic        acknowledge;
   logic        load;
 
+  localparam logic signed [7:0] AHEAD = 8'(UNLINK_AHEAD);
+
+  logic signed [7:0] unlink_lag;
+  logic              unlink_room;
+
   assign transfer    = book_cls_valid & book_cls_ready;
   assign awaited_tag = book_cls_data[7:0];
 
@@ -88,7 +99,7 @@ module close_sequencer (
   assign retire_match = retire_valid & in_flight & timed_out & (retire_tag == awaited_tag) & ~fence_match;
   assign acknowledge  = fence_match | retire_match;
 
-  assign load           = ~book_cls_valid & (~in_flight | acknowledge) & head_valid & result_room;
+  assign load           = ~book_cls_valid & (~in_flight | acknowledge) & head_valid & result_room & unlink_room;
   assign head_pop       = load;
   assign result_reserve = load;
 
@@ -131,6 +142,31 @@ module close_sequencer (
   always_ff @(posedge clk) begin
     if (load) begin
       close_size <= head_entry[60:41];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Unlink lag
+  // ---------------------------------------------------------------------------
+
+  // A closed auction's unlink waits in the wheel engine's queue from the close
+  // decision to its turn. Closes not yet loaded hold close-queue entries, so
+  // holding loads while UNLINK_AHEAD loaded closes await their unlink bounds
+  // that queue by CLOSE_QUEUE_DEPTH + UNLINK_AHEAD, whatever the close link's
+  // rate. The lag goes negative when unlinks finish ahead of their loads.
+  assign unlink_room = (unlink_lag < AHEAD);
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      unlink_lag <= '0;
+    else
+      unlink_lag <= unlink_lag + 8'(load) - 8'(unlink_done);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (unlink_lag <= AHEAD);
+      assert (unlink_lag > -8'sd100);
     end
   end
 

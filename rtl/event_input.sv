@@ -9,9 +9,8 @@ module event_input (
   input  logic [1:0]   phase,
   input  logic         clear_busy,
 
-  // room for the event's closes and wheel work
+  // room for the event's closes
   input  logic         room_event,
-  input  logic         wheel_room,
 
   // book link
   input  logic         book_evt_valid,
@@ -50,7 +49,7 @@ module event_input (
     if (reset)
       ready_q <= 1'b0;
     else
-      ready_q <= (phase == 2'd2) && !clear_busy && room_event && wheel_room;
+      ready_q <= (phase == 2'd2) && !clear_busy && room_event;
   end
 
   assign book_evt_ready = ready_q;

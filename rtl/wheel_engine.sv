@@ -3,10 +3,8 @@
 // ---------------------------------------------------------------------------
 
 module wheel_engine #(
-  parameter int APPEND_DEPTH  = 4,
-  parameter int UNLINK_DEPTH  = 64,
-  // unlinks that operations accepted before a room check can still push
-  parameter int UNLINK_MARGIN = 16
+  parameter int APPEND_DEPTH = 4,
+  parameter int UNLINK_DEPTH = 64
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -32,7 +30,6 @@ module wheel_engine #(
   // queue room; a start reserves its append when it is issued
   input  logic             reserve_start,
   output logic             room_side,
-  output logic             room_unlink,
 
   // due auction, offered to the side lane
   output logic             expiry_valid,
@@ -279,10 +276,10 @@ module wheel_engine #(
     end
   end
 
-  // The unlink queue is not reserved. Every operation accepted before a room
-  // check pushes within six cycles, which the margin covers.
-  assign room_unlink = (32'(unlink_count) + UNLINK_MARGIN <= UNLINK_DEPTH);
-  assign room_side   = (32'(append_used) + 1 <= APPEND_DEPTH) && room_unlink;
+  // The unlink queue needs no room check. Its closes hold close-queue entries
+  // until they are loaded, and the close sequencer loads no close while
+  // UNLINK_DEPTH - CLOSE_QUEUE_DEPTH loaded closes still wait for their unlink.
+  assign room_side = (32'(append_used) + 1 <= APPEND_DEPTH);
 
   // every push had room
   always_ff @(posedge clk) begin

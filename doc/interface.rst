@@ -295,10 +295,14 @@ operation: a start or an expiry.
 
 Counting the book event's transfer edge as edge 0, the first close that the
 event causes transfers at edge 6 when the close link is idle: no close is
-queued or waiting for its fence, no allocation is in flight, and
-``book_cls_ready`` is high at edge 6. Later closes of the same event follow
-their fences. The latency is exactly 6 cycles under those conditions, within
-the requirement of seven.
+queued or waiting for its fence, no allocation is in flight, no close is held
+back for the unlink queue (section 5.4), and ``book_cls_ready`` is high at
+edge 6. Later closes of the same event follow their fences. The latency is
+exactly 6 cycles under those conditions, within the requirement of seven. A
+close held back counts as contention, as a busy close link does. The hold
+can apply only after a run of closes. With no auction due, the wheel engine
+completes a queued unlink within about 32 cycles, so a close waits at most
+that long once the close queue is otherwise empty.
 
 5.3 Rates
 ---------
@@ -312,9 +316,7 @@ wait in the start input until they can reserve one.
 
 A close queue entry is free when it holds no close and is not reserved.
 ``book_evt_ready`` is high in a phase-0 cycle only when four entries were
-free in the phase-2 cycle before it. It is also low while the wheel engine's
-unlink queue (section 4.7) has room for fewer than 16 more unlinks, that is,
-while more than 48 unlinks wait. The expiry of a round is issued only
+free in the phase-2 cycle before it. The expiry of a round is issued only
 when four entries are free besides the four held for a high
 ``book_evt_ready``, whether or not an event is offered. A book event
 therefore takes the last four free entries when they were free in the
@@ -341,6 +343,18 @@ result queue has eight entries. A start reserves one result entry when it is
 issued, and a close is sent only once it has reserved its result entry. A
 full close queue therefore stalls the book link, and a full result queue
 stops the close link and the start link.
+
+Each closed auction is unlinked from the timer wheel through the wheel
+engine's queue of 64 (section 4.7). The block counts the closes that it has
+offered, each when ``book_cls_valid`` rises for it, less the unlinks
+completed. It offers no further close while that count is
+``64 - CLOSE_QUEUE_DEPTH`` or more, which is 16 at the depth of 48. The count
+can be negative, because an unlink can complete before its close is offered.
+Decided closes that are not yet offered hold close queue entries, so at most
+64 unlinks wait and the unlink queue never holds the book link. When the
+wheel engine falls behind the close link, closes wait in the close queue, the
+close link runs at the engine's unlink rate, and the book link stalls only
+when the close queue is full.
 
 6 Ordering rules
 ================

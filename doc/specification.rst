@@ -250,8 +250,7 @@ looks at the slot again (interface specification, section 6.6).
 Queue room is counted in credits. The close queue keeps
 ``free = CLOSE_QUEUE_DEPTH - occupied - reserved``. The book link's ready for
 a round is registered in the phase-2 cycle before it, from ``free >= 4`` in
-that cycle and from the wheel engine's unlink queue having room for 16 more
-unlinks (section 6). The round's expiry is issued in phase 0 with
+that cycle alone. The round's expiry is issued in phase 0 with
 ``free >= 8`` while the ready is high, whether or not an event is offered,
 and with ``free >= 4`` while it is low. A ready book link therefore keeps
 its four entries, and entries that come back at the end of the phase-2
@@ -274,18 +273,32 @@ without waiting for the event link (interface specification, section 5.4).
 A row is free again once its close is acknowledged and its wheel unlink is
 done.
 
+The close sequencer also keeps a lag count, the closes loaded into its output
+register less the wheel unlinks completed. It loads no close while the lag is
+``UNLINK_AHEAD = UNLINK_DEPTH - CLOSE_QUEUE_DEPTH`` or more, which is 16 at
+the depth of 48 and 44 at 20. The lag can go negative, because an unlink can
+complete before its close loads. Every waiting unlink belongs to a close.
+Closes not yet loaded hold close queue entries, at most
+``CLOSE_QUEUE_DEPTH``, and loaded closes still awaiting their unlink number
+at most ``UNLINK_AHEAD``, so at most 64 unlinks wait at any depth and any
+close link rate. Assertions in the RTL check the lag and every push into the
+unlink queue.
+
 6 Wheel engine
 ==============
 
 The wheel engine appends an auction to slot ``expiry[7:0]`` after its
 fold-in, and unlinks it as soon as its close is decided, whether early, swept
 or expired. It keeps up to two operations in flight on disjoint rows and
-slots, and orders the operations on one row (append before unlink).
-Appends and unlinks wait in two queues. Appends (4 entries) go first, and
-unlinks (64 entries, one auction each) are taken in close order. The book
-link's ready needs room for 16 more unlinks (section 5), so a run of more
-than 48 waiting unlinks stops the book link until the queue is back to 48.
-This is a limit of the design.
+slots, and orders the operations on one row (append before unlink). Appends
+and unlinks wait in two queues. Appends (4 entries) go first. The side lane
+issues an operation only while an append entry is free, and a start reserves
+that entry at issue. Unlinks (``UNLINK_DEPTH`` = 64 entries, one auction
+each) are taken in close order. The close sequencer's hold (section 5) keeps
+the unlink queue from filling, so its room holds neither the book link nor
+the side lane. When the engine falls behind the close link, closes wait in
+the close queue instead, and the book link stalls only when that queue is
+full.
 
 The walker keeps a 32-bit tick, loaded with ``tbase_time`` when the clear
 ends, and steps it one slot at a time while the timebase is ahead of it,

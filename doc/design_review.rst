@@ -133,9 +133,9 @@ block, so all are rated serious. They are listed below in the same form.
 Three more faults were found in the RTL of release 1.3 by cases worked
 through it (W1 to W3). Each broke a stated rule, and each has a directed
 test that failed on that RTL and passes on the repaired one. The repair of
-W3 changes the wheel engine's queues (specification, section 6). That
-change was not read apart from these cases; the bench runs, coverage and
-mutants cover it.
+W3 changes the wheel engine's queues and the close sequencer's loads
+(specification, sections 5 and 6). That change was not read apart from these
+cases; the bench runs, coverage and mutants cover it.
 
 .. table:: Findings on release 1.3
 
@@ -154,11 +154,14 @@ mutants cover it.
         tick stays at 0xFFFF and no auction expires             leads its tick by 1 to 2^31 - 1 ticks, so  with windows of 10 to 200
         again.                                                  the wrap is one more tick (interface       ticks, WALKER_TICK read
                                                                 specification, sections 2.3, 6.3, 6.4).    across it
-   W3   120 one-close events at every round with       lesser   Appends and unlinks wait in queues of      test=backpressure: both    passed
-        prompt fences: after 27 events the wheel                their own, 4 and 64 entries, and the book  cases, rounds checked
-        engine's work queue of 12 decisions holds the           link keeps a margin of 16 unlinks, which   against the close queue's
-        book link while the close queue is nearly               only more than 48 waiting unlinks take     credits
-        empty (4.56 cycles an event).                           away (specification, sections 5 and 6).
+   W3   120 one-close events at every round with       lesser   Appends and unlinks wait in queues of      test=backpressure:         passed
+        prompt fences: after 27 events the wheel                their own, 4 and 64 entries. The close     book-link rounds of both
+        engine's work queue of 12 decisions holds the           sequencer loads no close while 64 -        cases and of events
+        book link while the close queue is nearly               CLOSE_QUEUE_DEPTH loaded closes await      closing two, three and
+        empty (4.56 cycles an event).                           their unlink, so the unlink queue cannot   four auctions with prompt
+                                                                fill, and the book link's ready comes from fences, checked against
+                                                                close queue room alone (specification,     the close queue's credits
+                                                                sections 5 and 6).
    ==== ============================================== ======== ========================================== ========================== ======
 
 5 Coverage
@@ -193,7 +196,9 @@ access or none, and that the reset acts within its minimum length.
 W1 to W3 stand at passed because their tests failed on the RTL of release
 1.3 and pass on the repaired RTL (run function-1.4), and the twelve bench
 runs, coverage, mutants and the gate-level runs pass in release 1.4's
-sign-off (run release-1.4-b, commit b20118d). W3 is passed for the bursts
-that its case names. Events that each close two or more auctions still
-hold the book link on the wheel engine's unlink queue while the close
-queue has room, which the README lists as open.
+sign-off (run release-1.4-b, commit b20118d). W3 is passed in full. Its
+book-link rounds in test=backpressure include events that each close two,
+three and four auctions with prompt fences, which failed on the RTL of
+release 1.4 and pass on the RTL whose close sequencer holds its loads for
+the unlink queue (run function-1.5). The sign-off of that RTL is run
+release-1.5.

@@ -196,6 +196,12 @@ foreach centre $clusters {
       utl::error FLW 142 "spare master $master_name not found"
     }
     set width [$master getWidth]
+
+    # Repair can upsize a spare flop that drives a long scan link, and a FIRM
+    # cell cannot step aside, so the flop keeps room for its largest size.
+    if {$kind eq "dff"} {
+      set width [[[ord::get_db] findMaster [regsub {x1_} $master_name x4_]] getWidth]
+    }
     set spot {}
     while {$row_index < [llength $row_order]} {
       set y [lindex $row_order $row_index]

@@ -79,6 +79,27 @@ package auction_model_pkg;
   localparam int LATENCY_CYCLES = 6;
   localparam int EXPIRY_DELAY   = 4;
 
+  // close queue entries, the parameter's default (interface specification,
+  // section 8)
+  localparam int CLOSE_QUEUE_ENTRIES = 48;
+
+  // wheel engine's unlink queue, one closed auction an entry
+  localparam int UNLINK_QUEUE_ENTRIES = 64;
+
+  // The close sequencer loads no close while this many loaded closes await
+  // their wheel unlink, so an event's first close can be held.
+  localparam int UNLINK_AHEAD = UNLINK_QUEUE_ENTRIES - CLOSE_QUEUE_ENTRIES;
+
+  // The unlinks are internal, so an event counts for the latency check only
+  // when no close was sent in the UNLINK_QUIET_CYCLES before it, or fewer
+  // than UNLINK_AHEAD in the UNLINK_DRAIN_CYCLES before it. After its last
+  // load the lag is at most UNLINK_AHEAD, and with nothing due the engine
+  // completes a queued unlink within 32 cycles. A close loaded over 1,024
+  // cycles ago has had its unlink done, because the queue holds at most 64
+  // unlinks of at most 15 cycles each with nothing due.
+  localparam int UNLINK_QUIET_CYCLES = 32;
+  localparam int UNLINK_DRAIN_CYCLES = 1024;
+
   // The earliest edge, counted from its timebase sample, at which an expiry
   // can act. An event taken before it always acts first.
   localparam int EXPIRY_ISSUE   = EXPIRY_DELAY;
@@ -279,6 +300,7 @@ package auction_model_pkg;
     start_item   starts[$];
     bit [7:0]    next_tag;
     longint      last_close_edge;
+    longint      recent_close_edge[$];
 
     // scheduled expiries (auction, edge)
     auction_info expiry_pending[$];
@@ -307,6 +329,7 @@ package auction_model_pkg;
     // figures and statistics
     int          latency_max;
     int          latency_samples;
+    int          stat_unlink_hold;
     int          stat_closes[4];
     int          stat_admitted;
     int          stat_refused[4];
@@ -328,6 +351,7 @@ package auction_model_pkg;
       now = 0;
       latency_max = 0;
       latency_samples = 0;
+      stat_unlink_hold = 0;
       stat_admitted = 0;
       stat_events = 0;
       stat_events_refused = 0;
@@ -378,6 +402,7 @@ package auction_model_pkg;
       starts.delete();
       next_tag = 0;
       last_close_edge = -1000;
+      recent_close_edge.delete();
       expiry_pending.delete();
       expiry_pending_edge.delete();
       walker = timebase;
@@ -559,7 +584,20 @@ package auction_model_pkg;
         return 0;
       if (expiry_pending.size() != 0)
         return 0;
-      return !possibly_due_open();
+      if (possibly_due_open())
+        return 0;
+      if (!unlink_hold_clear()) begin
+        stat_unlink_hold++;
+        return 0;
+      end
+      return 1;
+    endfunction
+
+    // no close load can be held for the unlink lag in this cycle
+    function bit unlink_hold_clear();
+      while (recent_close_edge.size() != 0 && recent_close_edge[0] < now - UNLINK_DRAIN_CYCLES)
+        void'(recent_close_edge.pop_front());
+      return now - last_close_edge > UNLINK_QUIET_CYCLES || recent_close_edge.size() < UNLINK_AHEAD;
     endfunction
 
     // Evaluates an accepted event and queues its closes. With race set, a
@@ -943,6 +981,7 @@ package auction_model_pkg;
       if (in_flight_valid)
         fail($sformatf("close tag %0d sent while close tag %0d awaits its fence", data[7:0], in_flight.tag));
       last_close_edge = edge_close;
+      recent_close_edge.push_back(edge_close);
       if (waiting_after_fence) begin
         stat_turn_sum += edge_close - fence_edge;
         stat_turn_count++;

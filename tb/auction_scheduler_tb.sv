@@ -124,10 +124,6 @@ module auction_scheduler_tb;
   localparam int READY_LOW    = 2;
   localparam int READY_MANUAL = 3;
 
-  // close queue entries, the parameter's default (interface specification,
-  // section 8)
-  localparam int CLOSE_QUEUE_ENTRIES = 48;
-
   localparam int FENCE_AUTO   = 0;
   localparam int FENCE_HOLD   = 1;
   localparam int FENCE_MANUAL = 2;
@@ -1510,6 +1506,13 @@ module auction_scheduler_tb;
                            model.latency_samples - count_before, wanted));
   endtask
 
+  // Waits until no close load can be held for the unlink lag, so that the
+  // next event on an idle close link is a latency sample.
+  task automatic settle_unlink_hold();
+    while (!model.unlink_hold_clear())
+      @(negedge clk);
+  endtask
+
   task automatic expect_closes(int count_before, int wanted, string what);
     if (closes_taken - count_before != wanted)
       bench_fail($sformatf("%s: %0d closes, expected %0d", what, closes_taken - count_before, wanted));
@@ -1972,6 +1975,7 @@ module auction_scheduler_tb;
     samples = model.latency_samples;
     send_event(make_quote(x, 24'd1, 24'd0), taken);
     drain("lowest bid");
+    settle_unlink_hold();
     send_event(make_quote(pool[18], 24'd0, 24'hFFFFFF), taken);
     drain("highest ask");
     expect_closes(closes, 2, "lowest bid and highest ask against extreme limits");
@@ -4583,9 +4587,9 @@ module auction_scheduler_tb;
     $display("bench: %0d events (%0d refused), %0d starts admitted, refused by code %0d/%0d/%0d/%0d",
              model.stat_events + model.stat_events_refused, model.stat_events_refused, model.stat_admitted,
              model.stat_refused[0], model.stat_refused[1], model.stat_refused[2], model.stat_refused[3]);
-    $display("bench: closes quote %0d, filled %0d, expired %0d, swept %0d; %0d latencies measured; %0d races to expiry",
+    $display("bench: closes quote %0d, filled %0d, expired %0d, swept %0d; %0d latencies measured, %0d left out for the unlink hold; %0d races to expiry",
              model.stat_closes[0], model.stat_closes[1], model.stat_closes[2], model.stat_closes[3],
-             model.latency_samples, model.stat_race_alt);
+             model.latency_samples, model.stat_unlink_hold, model.stat_race_alt);
     $display("bench: %0d cycles, %0d core resets; expiry closes %0d cycles after their tick on average, %0d at most",
              cycle, resets_seen, model.stat_expiry_lag_count == 0 ? 0 : model.stat_expiry_lag_sum / model.stat_expiry_lag_count,
              model.stat_expiry_lag_max);

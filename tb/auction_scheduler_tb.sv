@@ -3810,34 +3810,40 @@ module auction_scheduler_tb;
       close_series(closing[i]);
   endtask
 
-  // One sell auction of limit 100 in each of many series, then a quote per
-  // series that crosses it, offered in every round with the close link and
-  // the publisher always ready (specification, section 5). Fences come back
-  // one edge after their closes, or are held. No round may pass without its
-  // event while the credits give the close queue room for it.
-  task automatic book_link_rounds(int count, bit hold);
+  // Sell auctions of limit 100, one to four in each of many series, then a
+  // quote per series that crosses all of them, offered in every round with
+  // the close link and the publisher always ready (specification, section
+  // 5). Fences come back one edge after their closes, or are held. No round
+  // may pass without its event while the credits give the close queue room
+  // for it. With several closes an event the wheel engine's unlinks fall
+  // behind the close link, which must not stop the book link while the
+  // close queue has room.
+  task automatic book_link_rounds(int count, bit hold, int members = 1);
     bit [27:0] crossed[$];
     longint    closes;
+    longint    results;
+    longint    ignored;
     longint    began;
     int        events;
     real       interval;
     string     where;
 
-    where = $sformatf("book link with %0d one-close events and fences %s", count,
-                      hold ? string'("held") : string'("returned at once"));
+    where = $sformatf("book link with %0d events of %0d close%s and fences %s", count, members,
+                      members == 1 ? string'("") : string'("s"), hold ? string'("held") : string'("returned at once"));
     quiet_links();
     expire_everything(where);
     fence_delay_min = 0;
     fence_delay_max = 0;
     for (int i = 0; i < count; i++) begin
       crossed.push_back(pick_series());
-      void'(offer_start(make_start(crossed[i], 1, 24'd100, 20'(10 + i), 8'd200)));
+      for (int j = 0; j < members; j++)
+        void'(offer_start(make_start(crossed[i], 1, 24'd100, 20'(10 + i), 8'(200 + j))));
     end
     wait_starts_done();
     drain(where);
     foreach (crossed[i])
-      if (members_of(crossed[i]) != 1)
-        bench_fail($sformatf("%s: setup auction %0d not open", where, i));
+      if (members_of(crossed[i]) != members)
+        bench_fail($sformatf("%s: setup series %0d has %0d auctions open", where, i, members_of(crossed[i])));
     wait_cycles(100);
     if (model.possibly_due_open() || model.expiry_pending.size() != 0)
       bench_fail($sformatf("%s: an auction is due, so expiries could take close queue entries", where));
@@ -3846,6 +3852,8 @@ module auction_scheduler_tb;
     if (hold)
       fence_mode = FENCE_HOLD;
     closes = closes_taken;
+    results = results_taken;
+    ignored = model.count_lo[CNT_FENCES_IGNORED];
     events = events_taken;
     credit_event_edge.delete();
     credit_event_closes.delete();
@@ -3855,7 +3863,7 @@ module auction_scheduler_tb;
     foreach (crossed[i])
       void'(offer_event(make_quote(crossed[i], 24'd100, 24'd0)));
     began = cycle;
-    while ((event_busy || event_requests.size() != 0) && cycle < began + 6 * count + 600)
+    while ((event_busy || event_requests.size() != 0) && cycle < began + 6 * members * count + 600)
       @(negedge clk);
     credit_watch = 0;
     if (events_taken - events != count)
@@ -3871,9 +3879,21 @@ module auction_scheduler_tb;
       $display("trace cycle %0d: %s: %0d events, %0.2f cycles an event, %0d rounds skipped with room", cycle, where,
                credit_event_edge.size(), interval, credit_skips);
 
+    // every close sent and acknowledged, and its result published
     release_fences();
     drain(where);
-    expect_closes(closes, count, where);
+    expect_closes(closes, count * members, where);
+    if (results_taken - results != count * members)
+      bench_fail($sformatf("%s: %0d close results, expected %0d", where, results_taken - results, count * members));
+    if (model.count_lo[CNT_FENCES_IGNORED] != ignored)
+      bench_fail($sformatf("%s: %0d fences found no close in flight", where,
+                           model.count_lo[CNT_FENCES_IGNORED] - ignored));
+    foreach (crossed[i])
+      if (members_of(crossed[i]) != 0)
+        bench_fail($sformatf("%s: series %0d keeps %0d auctions open", where, i, members_of(crossed[i])));
+    reg_check(REG_COUNTER0 + 10'(4 * CNT_FENCES_IGNORED));
+    reg_check(REG_COUNTER0 + 10'(4 * CNT_CLOSES_EARLY));
+    reg_check(REG_OPEN);
   endtask
 
   task automatic run_backpressure();
@@ -3973,6 +3993,9 @@ module auction_scheduler_tb;
     result_pairs();
     book_link_rounds(120, 0);
     book_link_rounds(43, 1);
+    book_link_rounds(100, 0, 2);
+    book_link_rounds(100, 0, 3);
+    book_link_rounds(60, 0, 4);
   endtask
 
   // ---------------------------------------------------------------------------

@@ -3810,6 +3810,28 @@ module auction_scheduler_tb;
       close_series(closing[i]);
   endtask
 
+  // Starts the credit check of the book link. Closes already queued count as
+  // decided long ago.
+  function automatic void credit_begin();
+    credit_event_edge.delete();
+    credit_event_closes.delete();
+    credit_close_edge.delete();
+    if (model.event_queue.size() != 0) begin
+      credit_event_edge.push_back(cycle - 100);
+      credit_event_closes.push_back(model.event_queue.size());
+    end
+    credit_skips = 0;
+    credit_watch = 1;
+  endfunction
+
+  function automatic void credit_end(string where, real interval);
+    credit_watch = 0;
+    if (credit_skips != 0)
+      bench_fail($sformatf("%s: %0d rounds passed without their event while the close queue had room, first at cycle %0d with at most %0d closes queued and %0d entries reserved%s",
+                           where, credit_skips, credit_first_skip, credit_first_queued, credit_first_reserved,
+                           interval > 0.0 ? $sformatf(" (%0.2f cycles an event)", interval) : ""));
+  endfunction
+
   // Sell auctions of limit 100, one to four in each of many series, then a
   // quote per series that crosses all of them, offered in every round with
   // the close link and the publisher always ready (specification, section
@@ -3855,26 +3877,18 @@ module auction_scheduler_tb;
     results = results_taken;
     ignored = model.count_lo[CNT_FENCES_IGNORED];
     events = events_taken;
-    credit_event_edge.delete();
-    credit_event_closes.delete();
-    credit_close_edge.delete();
-    credit_skips = 0;
-    credit_watch = 1;
+    credit_begin();
     foreach (crossed[i])
       void'(offer_event(make_quote(crossed[i], 24'd100, 24'd0)));
     began = cycle;
     while ((event_busy || event_requests.size() != 0) && cycle < began + 6 * members * count + 600)
       @(negedge clk);
-    credit_watch = 0;
-    if (events_taken - events != count)
-      bench_fail($sformatf("%s: %0d of %0d events taken", where, events_taken - events, count));
     interval = credit_event_edge.size() < 2 ? 0.0 :
                real'(credit_event_edge[credit_event_edge.size() - 1] - credit_event_edge[0]) /
                real'(credit_event_edge.size() - 1);
-    if (credit_skips != 0)
-      bench_fail($sformatf("%s: %0d rounds passed without their event while the close queue had room, first at cycle %0d with at most %0d closes queued and %0d entries reserved (%0.2f cycles an event)",
-                           where, credit_skips, credit_first_skip, credit_first_queued, credit_first_reserved,
-                           interval));
+    credit_end(where, interval);
+    if (events_taken - events != count)
+      bench_fail($sformatf("%s: %0d of %0d events taken", where, events_taken - events, count));
     if (trace)
       $display("trace cycle %0d: %s: %0d events, %0.2f cycles an event, %0d rounds skipped with room", cycle, where,
                credit_event_edge.size(), interval, credit_skips);
@@ -3894,6 +3908,87 @@ module auction_scheduler_tb;
     reg_check(REG_COUNTER0 + 10'(4 * CNT_FENCES_IGNORED));
     reg_check(REG_COUNTER0 + 10'(4 * CNT_CLOSES_EARLY));
     reg_check(REG_OPEN);
+  endtask
+
+  // An expiry that waits for close queue room is cancelled when an event
+  // closes its auction, and takes no room afterwards (specification, section
+  // 4.4). The auction's unlink waits behind those of 44 closes just decided,
+  // so the cancel cannot come from the unlink. With the fences held, 43
+  // closes queue and leave five entries free, which a ready book link keeps
+  // from the expiry. Events that close nothing follow the one that closes
+  // the auction in every round, first with the fences held and then with
+  // prompt fences, and no round may pass without its event while the
+  // credits give the close queue room.
+  task automatic cancelled_expiry_room();
+    bit [27:0] x;
+    bit [27:0] crossed[$];
+    longint    t0;
+    longint    taken;
+    longint    closes;
+    longint    began;
+    int        expired;
+    int        events;
+    int        id;
+    string     where;
+
+    where = "expiry cancelled while it waits for room";
+    quiet_links();
+    expire_everything(where);
+    wait_cycles(ROW_MARGIN);
+    t0 = tbase_value;
+    x = pick_series();
+    open_auction(x, 0, 1000, 10, 20);
+    for (int i = 0; i < 11; i++) begin
+      crossed.push_back(pick_series());
+      for (int j = 0; j < 4; j++)
+        void'(offer_start(make_start(crossed[i], 1, 24'd100, 20'(10 + i), 8'(200 + j))));
+    end
+    wait_starts_done();
+    walker_to(t0 + 19);
+    drain(where);
+
+    // 44 closes with the fences held
+    fence_mode = FENCE_HOLD;
+    fence_delay_min = 0;
+    fence_delay_max = 0;
+    closes = closes_taken;
+    expired = model.stat_closes[CLOSE_EXPIRED];
+    events = events_taken;
+    foreach (crossed[i])
+      void'(offer_event(make_quote(crossed[i], 24'd100, 24'd0)));
+    began = cycle;
+    while (events_taken - events < 11 && cycle < began + 400)
+      @(negedge clk);
+    wait_cycles(12);
+    if (model.event_queue.size() != 43)
+      bench_fail($sformatf("%s: %0d closes queued, expected 43", where, model.event_queue.size()));
+
+    // the auction falls due and its expiry waits; then the event closes it,
+    // and events that close nothing follow in every round
+    model.series_map[x].race_hold = 1;
+    set_tbase(t0 + 20);
+    wait_cycles(30);
+    credit_begin();
+    id = offer_event(make_quote(x, 24'd0, 24'd1000), 0, EVENT_HOLD);
+    for (int i = 0; i < 60; i++)
+      void'(offer_event(make_quote(fresh_series(8'($urandom)), 24'd5, 24'd9000)));
+    wait_event(id, taken);
+    wait_cycles(30);
+    if (members_of(x) != 0)
+      bench_fail($sformatf("%s: the event did not close the auction", where));
+
+    // the queue drains
+    release_fences();
+    began = cycle;
+    while ((event_busy || event_requests.size() != 0) && cycle < began + 2000)
+      @(negedge clk);
+    credit_end(where, 0.0);
+    if (event_busy || event_requests.size() != 0)
+      bench_fail($sformatf("%s: events not taken", where));
+    drain(where);
+    expect_closes(closes, 45, where);
+    if (model.stat_closes[CLOSE_EXPIRED] != expired)
+      bench_fail($sformatf("%s: %0d auctions expired", where, model.stat_closes[CLOSE_EXPIRED] - expired));
   endtask
 
   task automatic run_backpressure();
@@ -3996,6 +4091,7 @@ module auction_scheduler_tb;
     book_link_rounds(100, 0, 2);
     book_link_rounds(100, 0, 3);
     book_link_rounds(60, 0, 4);
+    cancelled_expiry_room();
   endtask
 
   // ---------------------------------------------------------------------------

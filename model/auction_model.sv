@@ -748,6 +748,15 @@ package auction_model_pkg;
       end
     endfunction
 
+    // Called with the links quiet and nothing due for UNLINK_DRAIN_CYCLES
+    // since the last close, when every unlink is done and every released row
+    // is free.
+    function void settle_rows();
+      foreach (row_state[b, r])
+        if (row_state[b][r] == ROW_RELEASED)
+          row_state[b][r] = ROW_FREE;
+    endfunction
+
     function bit row_surely_free(int bank, int row);
       return row_state[bank][row] == ROW_FREE;
     endfunction

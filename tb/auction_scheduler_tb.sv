@@ -3810,6 +3810,18 @@ module auction_scheduler_tb;
       close_series(closing[i]);
   endtask
 
+  // Waits until every unlink is done, so that the model can count every
+  // released row as free and check the row that each start takes.
+  task automatic settle_rows(string where);
+    drain(where);
+    if (model.possibly_due_open() || model.expiry_pending.size() != 0)
+      bench_fail($sformatf("%s: an auction is due, so the rows cannot settle", where));
+    wait_edge(model.last_close_edge + UNLINK_DRAIN_CYCLES + 1);
+    if (!bench_quiet())
+      bench_fail($sformatf("%s: links busy while the rows settle", where));
+    model.settle_rows();
+  endtask
+
   // Starts the credit check of the book link. Closes already queued count as
   // decided long ago.
   function automatic void credit_begin();
@@ -3854,6 +3866,7 @@ module auction_scheduler_tb;
                       members == 1 ? string'("") : string'("s"), hold ? string'("held") : string'("returned at once"));
     quiet_links();
     expire_everything(where);
+    settle_rows(where);
     fence_delay_min = 0;
     fence_delay_max = 0;
     for (int i = 0; i < count; i++) begin
@@ -3934,7 +3947,7 @@ module auction_scheduler_tb;
     where = "expiry cancelled while it waits for room";
     quiet_links();
     expire_everything(where);
-    wait_cycles(ROW_MARGIN);
+    settle_rows(where);
     t0 = tbase_value;
     x = pick_series();
     open_auction(x, 0, 1000, 10, 20);
@@ -4865,10 +4878,10 @@ module auction_scheduler_tb;
 
     // watchdog
     case (test)
-      "workload", "series_mix", "backpressure": limit_ns = 60000.0;
-      "timebase", "expiry_load":                limit_ns = 100000.0;
-      "fences":                                 limit_ns = 140000.0;
-      default:                                  limit_ns = 40000.0;
+      "workload", "series_mix":                  limit_ns = 60000.0;
+      "timebase", "expiry_load", "backpressure": limit_ns = 100000.0;
+      "fences":                                  limit_ns = 140000.0;
+      default:                                   limit_ns = 40000.0;
     endcase
     fork
       begin

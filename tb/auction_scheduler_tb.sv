@@ -124,10 +124,6 @@ module auction_scheduler_tb;
   localparam int READY_LOW    = 2;
   localparam int READY_MANUAL = 3;
 
-  // close queue entries, the parameter's default (interface specification,
-  // section 8)
-  localparam int CLOSE_QUEUE_ENTRIES = 48;
-
   localparam int FENCE_AUTO   = 0;
   localparam int FENCE_HOLD   = 1;
   localparam int FENCE_MANUAL = 2;
@@ -1510,6 +1506,13 @@ module auction_scheduler_tb;
                            model.latency_samples - count_before, wanted));
   endtask
 
+  // Waits until no close load can be held for the unlink lag, so that the
+  // next event on an idle close link is a latency sample.
+  task automatic settle_unlink_hold();
+    while (!model.unlink_hold_clear())
+      @(negedge clk);
+  endtask
+
   task automatic expect_closes(int count_before, int wanted, string what);
     if (closes_taken - count_before != wanted)
       bench_fail($sformatf("%s: %0d closes, expected %0d", what, closes_taken - count_before, wanted));
@@ -1972,6 +1975,7 @@ module auction_scheduler_tb;
     samples = model.latency_samples;
     send_event(make_quote(x, 24'd1, 24'd0), taken);
     drain("lowest bid");
+    settle_unlink_hold();
     send_event(make_quote(pool[18], 24'd0, 24'hFFFFFF), taken);
     drain("highest ask");
     expect_closes(closes, 2, "lowest bid and highest ask against extreme limits");
@@ -3806,34 +3810,75 @@ module auction_scheduler_tb;
       close_series(closing[i]);
   endtask
 
-  // One sell auction of limit 100 in each of many series, then a quote per
-  // series that crosses it, offered in every round with the close link and
-  // the publisher always ready (specification, section 5). Fences come back
-  // one edge after their closes, or are held. No round may pass without its
-  // event while the credits give the close queue room for it.
-  task automatic book_link_rounds(int count, bit hold);
+  // Waits until every unlink is done, so that the model can count every
+  // released row as free and check the row that each start takes.
+  task automatic settle_rows(string where);
+    drain(where);
+    if (model.possibly_due_open() || model.expiry_pending.size() != 0)
+      bench_fail($sformatf("%s: an auction is due, so the rows cannot settle", where));
+    wait_edge(model.last_close_edge + UNLINK_DRAIN_CYCLES + 1);
+    if (!bench_quiet())
+      bench_fail($sformatf("%s: links busy while the rows settle", where));
+    model.settle_rows();
+  endtask
+
+  // Starts the credit check of the book link. Closes already queued count as
+  // decided long ago.
+  function automatic void credit_begin();
+    credit_event_edge.delete();
+    credit_event_closes.delete();
+    credit_close_edge.delete();
+    if (model.event_queue.size() != 0) begin
+      credit_event_edge.push_back(cycle - 100);
+      credit_event_closes.push_back(model.event_queue.size());
+    end
+    credit_skips = 0;
+    credit_watch = 1;
+  endfunction
+
+  function automatic void credit_end(string where, real interval);
+    credit_watch = 0;
+    if (credit_skips != 0)
+      bench_fail($sformatf("%s: %0d rounds passed without their event while the close queue had room, first at cycle %0d with at most %0d closes queued and %0d entries reserved%s",
+                           where, credit_skips, credit_first_skip, credit_first_queued, credit_first_reserved,
+                           interval > 0.0 ? $sformatf(" (%0.2f cycles an event)", interval) : ""));
+  endfunction
+
+  // Sell auctions of limit 100, one to four in each of many series, then a
+  // quote per series that crosses all of them, offered in every round with
+  // the close link and the publisher always ready (specification, section
+  // 5). Fences come back one edge after their closes, or are held. No round
+  // may pass without its event while the credits give the close queue room
+  // for it. With several closes an event the wheel engine's unlinks fall
+  // behind the close link, which must not stop the book link while the
+  // close queue has room.
+  task automatic book_link_rounds(int count, bit hold, int members = 1);
     bit [27:0] crossed[$];
     longint    closes;
+    longint    results;
+    longint    ignored;
     longint    began;
     int        events;
     real       interval;
     string     where;
 
-    where = $sformatf("book link with %0d one-close events and fences %s", count,
-                      hold ? string'("held") : string'("returned at once"));
+    where = $sformatf("book link with %0d events of %0d close%s and fences %s", count, members,
+                      members == 1 ? string'("") : string'("s"), hold ? string'("held") : string'("returned at once"));
     quiet_links();
     expire_everything(where);
+    settle_rows(where);
     fence_delay_min = 0;
     fence_delay_max = 0;
     for (int i = 0; i < count; i++) begin
       crossed.push_back(pick_series());
-      void'(offer_start(make_start(crossed[i], 1, 24'd100, 20'(10 + i), 8'd200)));
+      for (int j = 0; j < members; j++)
+        void'(offer_start(make_start(crossed[i], 1, 24'd100, 20'(10 + i), 8'(200 + j))));
     end
     wait_starts_done();
     drain(where);
     foreach (crossed[i])
-      if (members_of(crossed[i]) != 1)
-        bench_fail($sformatf("%s: setup auction %0d not open", where, i));
+      if (members_of(crossed[i]) != members)
+        bench_fail($sformatf("%s: setup series %0d has %0d auctions open", where, i, members_of(crossed[i])));
     wait_cycles(100);
     if (model.possibly_due_open() || model.expiry_pending.size() != 0)
       bench_fail($sformatf("%s: an auction is due, so expiries could take close queue entries", where));
@@ -3842,34 +3887,121 @@ module auction_scheduler_tb;
     if (hold)
       fence_mode = FENCE_HOLD;
     closes = closes_taken;
+    results = results_taken;
+    ignored = model.count_lo[CNT_FENCES_IGNORED];
     events = events_taken;
-    credit_event_edge.delete();
-    credit_event_closes.delete();
-    credit_close_edge.delete();
-    credit_skips = 0;
-    credit_watch = 1;
+    credit_begin();
     foreach (crossed[i])
       void'(offer_event(make_quote(crossed[i], 24'd100, 24'd0)));
     began = cycle;
-    while ((event_busy || event_requests.size() != 0) && cycle < began + 6 * count + 600)
+    while ((event_busy || event_requests.size() != 0) && cycle < began + 6 * members * count + 600)
       @(negedge clk);
-    credit_watch = 0;
-    if (events_taken - events != count)
-      bench_fail($sformatf("%s: %0d of %0d events taken", where, events_taken - events, count));
     interval = credit_event_edge.size() < 2 ? 0.0 :
                real'(credit_event_edge[credit_event_edge.size() - 1] - credit_event_edge[0]) /
                real'(credit_event_edge.size() - 1);
-    if (credit_skips != 0)
-      bench_fail($sformatf("%s: %0d rounds passed without their event while the close queue had room, first at cycle %0d with at most %0d closes queued and %0d entries reserved (%0.2f cycles an event)",
-                           where, credit_skips, credit_first_skip, credit_first_queued, credit_first_reserved,
-                           interval));
+    credit_end(where, interval);
+    if (events_taken - events != count)
+      bench_fail($sformatf("%s: %0d of %0d events taken", where, events_taken - events, count));
     if (trace)
       $display("trace cycle %0d: %s: %0d events, %0.2f cycles an event, %0d rounds skipped with room", cycle, where,
                credit_event_edge.size(), interval, credit_skips);
 
+    // every close sent and acknowledged, and its result published
     release_fences();
     drain(where);
-    expect_closes(closes, count, where);
+    expect_closes(closes, count * members, where);
+    if (results_taken - results != count * members)
+      bench_fail($sformatf("%s: %0d close results, expected %0d", where, results_taken - results, count * members));
+    if (model.count_lo[CNT_FENCES_IGNORED] != ignored)
+      bench_fail($sformatf("%s: %0d fences found no close in flight", where,
+                           model.count_lo[CNT_FENCES_IGNORED] - ignored));
+    foreach (crossed[i])
+      if (members_of(crossed[i]) != 0)
+        bench_fail($sformatf("%s: series %0d keeps %0d auctions open", where, i, members_of(crossed[i])));
+    reg_check(REG_COUNTER0 + 10'(4 * CNT_FENCES_IGNORED));
+    reg_check(REG_COUNTER0 + 10'(4 * CNT_CLOSES_EARLY));
+    reg_check(REG_OPEN);
+  endtask
+
+  // An expiry that waits for close queue room is cancelled when an event
+  // closes its auction, and takes no room afterwards (specification, section
+  // 4.4). The auction's unlink waits behind those of 44 closes just decided,
+  // so the cancel cannot come from the unlink. With the fences held, 43
+  // closes queue and leave five entries free, which a ready book link keeps
+  // from the expiry. Events that close nothing follow the one that closes
+  // the auction in every round, first with the fences held and then with
+  // prompt fences, and no round may pass without its event while the
+  // credits give the close queue room.
+  task automatic cancelled_expiry_room();
+    bit [27:0] x;
+    bit [27:0] crossed[$];
+    longint    t0;
+    longint    taken;
+    longint    closes;
+    longint    began;
+    int        expired;
+    int        events;
+    int        id;
+    string     where;
+
+    where = "expiry cancelled while it waits for room";
+    quiet_links();
+    expire_everything(where);
+    settle_rows(where);
+    t0 = tbase_value;
+    x = pick_series();
+    open_auction(x, 0, 1000, 10, 20);
+    for (int i = 0; i < 11; i++) begin
+      crossed.push_back(pick_series());
+      for (int j = 0; j < 4; j++)
+        void'(offer_start(make_start(crossed[i], 1, 24'd100, 20'(10 + i), 8'(200 + j))));
+    end
+    wait_starts_done();
+    walker_to(t0 + 19);
+    drain(where);
+
+    // 44 closes with the fences held
+    fence_mode = FENCE_HOLD;
+    fence_delay_min = 0;
+    fence_delay_max = 0;
+    closes = closes_taken;
+    expired = model.stat_closes[CLOSE_EXPIRED];
+    events = events_taken;
+    foreach (crossed[i])
+      void'(offer_event(make_quote(crossed[i], 24'd100, 24'd0)));
+    began = cycle;
+    while (events_taken - events < 11 && cycle < began + 400)
+      @(negedge clk);
+    wait_cycles(12);
+    if (model.event_queue.size() != 43)
+      bench_fail($sformatf("%s: %0d closes queued, expected 43", where, model.event_queue.size()));
+
+    // the auction falls due and its expiry waits; then the event closes it,
+    // and events that close nothing follow in every round
+    model.series_map[x].race_hold = 1;
+    set_tbase(t0 + 20);
+    wait_cycles(30);
+    credit_begin();
+    id = offer_event(make_quote(x, 24'd0, 24'd1000), 0, EVENT_HOLD);
+    for (int i = 0; i < 60; i++)
+      void'(offer_event(make_quote(fresh_series(8'($urandom)), 24'd5, 24'd9000)));
+    wait_event(id, taken);
+    wait_cycles(30);
+    if (members_of(x) != 0)
+      bench_fail($sformatf("%s: the event did not close the auction", where));
+
+    // the queue drains
+    release_fences();
+    began = cycle;
+    while ((event_busy || event_requests.size() != 0) && cycle < began + 2000)
+      @(negedge clk);
+    credit_end(where, 0.0);
+    if (event_busy || event_requests.size() != 0)
+      bench_fail($sformatf("%s: events not taken", where));
+    drain(where);
+    expect_closes(closes, 45, where);
+    if (model.stat_closes[CLOSE_EXPIRED] != expired)
+      bench_fail($sformatf("%s: %0d auctions expired", where, model.stat_closes[CLOSE_EXPIRED] - expired));
   endtask
 
   task automatic run_backpressure();
@@ -3969,6 +4101,10 @@ module auction_scheduler_tb;
     result_pairs();
     book_link_rounds(120, 0);
     book_link_rounds(43, 1);
+    book_link_rounds(100, 0, 2);
+    book_link_rounds(100, 0, 3);
+    book_link_rounds(60, 0, 4);
+    cancelled_expiry_room();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -4583,9 +4719,9 @@ module auction_scheduler_tb;
     $display("bench: %0d events (%0d refused), %0d starts admitted, refused by code %0d/%0d/%0d/%0d",
              model.stat_events + model.stat_events_refused, model.stat_events_refused, model.stat_admitted,
              model.stat_refused[0], model.stat_refused[1], model.stat_refused[2], model.stat_refused[3]);
-    $display("bench: closes quote %0d, filled %0d, expired %0d, swept %0d; %0d latencies measured; %0d races to expiry",
+    $display("bench: closes quote %0d, filled %0d, expired %0d, swept %0d; %0d latencies measured, %0d left out for the unlink hold; %0d races to expiry",
              model.stat_closes[0], model.stat_closes[1], model.stat_closes[2], model.stat_closes[3],
-             model.latency_samples, model.stat_race_alt);
+             model.latency_samples, model.stat_unlink_hold, model.stat_race_alt);
     $display("bench: %0d cycles, %0d core resets; expiry closes %0d cycles after their tick on average, %0d at most",
              cycle, resets_seen, model.stat_expiry_lag_count == 0 ? 0 : model.stat_expiry_lag_sum / model.stat_expiry_lag_count,
              model.stat_expiry_lag_max);
@@ -4742,10 +4878,10 @@ module auction_scheduler_tb;
 
     // watchdog
     case (test)
-      "workload", "series_mix", "backpressure": limit_ns = 60000.0;
-      "timebase", "expiry_load":                limit_ns = 100000.0;
-      "fences":                                 limit_ns = 140000.0;
-      default:                                  limit_ns = 40000.0;
+      "workload", "series_mix":                  limit_ns = 60000.0;
+      "timebase", "expiry_load", "backpressure": limit_ns = 100000.0;
+      "fences":                                  limit_ns = 140000.0;
+      default:                                   limit_ns = 40000.0;
     endcase
     fork
       begin

@@ -5,12 +5,8 @@
 # Tree wires and buffers
 # ---------------------------------------------------------------------------
 # The platform's clock wire model is 51 ohm/um; the tree runs on M5 (19).
-# With BUFx12 and BUFx8 the tree's stages that drive far-spread gated
-# groups and their leaves took 40 to 70 ps each, and the latest pin was
-# 487 ps after the port on release 1.4 against the 400 ps limit. BUFx16f
-# and BUFx12f took 46 ps off the balanced arrivals at placement.
 set_wire_rc -clock -layer M5
-set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins
@@ -48,7 +44,7 @@ set clock_leaf_sinks    16
 set clock_leaf_diameter 40
 set lvt_cells [get_lib_cells *_ASAP7_75t_L]
 set_dont_use $lvt_cells
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers \
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_leaf_sinks \
   -sink_clustering_max_diameter $clock_leaf_diameter -balance_levels -apply_ndr none
 repair_clock_nets

@@ -42,11 +42,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 # within 40 um; leaf nets that still spread further are split afterwards.
 set clock_leaf_sinks    16
 set clock_leaf_diameter 40
+
+# The gated groups' flops spread over the core, and their node wires ran
+# up to 118 um between buffers. Routed round the macros they read up to
+# 170 ps a stage at global routing (run release-1.5-b). The builder now
+# buffers its branches every 50 um and keeps its buffers off the macros.
+set clock_buffer_distance 50
 set lvt_cells [get_lib_cells *_ASAP7_75t_L]
 set_dont_use $lvt_cells
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_leaf_sinks \
-  -sink_clustering_max_diameter $clock_leaf_diameter -balance_levels -apply_ndr none
+  -sink_clustering_max_diameter $clock_leaf_diameter -balance_levels -apply_ndr none \
+  -distance_between_buffers $clock_buffer_distance -obstruction_aware
 repair_clock_nets
 unset_dont_use $lvt_cells
 

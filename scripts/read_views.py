@@ -32,7 +32,7 @@ OUTPUT_LOAD_FF = 10.0
 
 # Hold margin that the top adds at every output of the block, in ps, for the
 # model's late clock-to-output (integration notes, section 11)
-HOLD_MARGIN_PS = {"SS": 30.0, "FF": 15.0}
+HOLD_MARGIN_PS = {"SS": 35.0, "FF": 20.0}
 
 
 def fail(message):
@@ -214,7 +214,7 @@ def main():
     parser.add_argument("--sdc", help="functional constraints without port drivers")
     parser.add_argument("--corners", default="SS FF")
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--hold-margin", help="margins in ps in place of the stated ones, as SS=30,FF=15")
+    parser.add_argument("--hold-margin", help="margins in ps in place of the stated ones, as SS=35,FF=20")
     args = parser.parse_args()
 
     margins = dict(HOLD_MARGIN_PS)

@@ -200,5 +200,6 @@ sign-off (run release-1.4-b, commit b20118d). W3 is passed in full. Its
 book-link rounds in test=backpressure include events that each close two,
 three and four auctions with prompt fences, which failed on the RTL of
 release 1.4 and pass on the RTL whose close sequencer holds its loads for
-the unlink queue (run function-1.5). The sign-off of that RTL is run
-release-1.5.
+the unlink queue (run function-1.5). The bench runs, coverage, mutants and
+the gate-level runs pass in that RTL's sign-off (run release-1.5-c,
+commit cb2ff12).

@@ -619,8 +619,9 @@ channel, so its pair is c32 and c33 there.
 
 On the final database every logic cell is within 21.4 um of a spare of
 each gate kind and within 21.1 um of a spare flip-flop (``check-spares``,
-runs release-1.3-b and release-1.3-4), and within 21.4 um of both in
-release 1.4 (run release-1.4-b). The spares take 87.9 um2, 1.25% of the logic cells'
+runs release-1.3-b and release-1.3-4). In releases 1.4 and 1.5 the reach
+is 21.4 um for a gate kind, and 21.4 and 21.3 um for the flip-flop (runs
+release-1.4-b and release-1.5-c). The spares take 87.9 um2, 1.25% of the logic cells'
 area and 1.34% of their count (50,208), and raise the placed utilization
 of the core from 62.9% to 63.7%. Their own power on the workload is
 0.053 mW at TT and 0.049 mW at SS, of which leakage is 0.0007 mW at TT and
@@ -856,11 +857,14 @@ loads LVT, since they serve only their input capacitance (0.058 mW less at
 TT, run power-1). The kit's twins have the same footprint and
 pin shapes, so no wire changes and the extraction stays valid; the stage
 checks both, and fills the rows again, since fill follows the implant of
-its neighbours. The margin keeps sign-off's setup at SS above the target of
-+45.8 ps, where the flow's extraction read 1.7 to 1.8 ps below sign-off's.
-On release-1.3-b's routed database it swapped 61 cells and gave +62.2 ps
-at sign-off (run flavour-1); in release 1.4 it swapped 514 dummy loads and
-189 cells (run release-1.4-b).
+its neighbours. The swaps aim to keep sign-off's setup at SS above +45.8
+ps, where the flow's extraction read 1.7 to 1.8 ps below sign-off's. On
+release-1.3-b's routed database it swapped 61 cells and gave +62.2 ps at
+sign-off (run flavour-1), and in release 1.4 514 dummy loads and 189 cells
+(run release-1.4-b). In release 1.5 it swapped 632 dummy loads and 18
+cells and stopped at +32.9 ps, where the worst path, to the address of
+``u_index_way0``, had no LVT cell left (+34.6 ps at sign-off, run
+release-1.5-c).
 
 What remains after the swap, slew, capacitance and hold misses, is
 repaired in a round on the same extraction while setup is met. Cells that
@@ -870,9 +874,9 @@ repair timed new cells on estimates and made setup worse in run route-1.
 Hold keeps 10 ps in hand there, since a hold buffer's new wire read 5.5 ps
 less slack routed than estimated, and the spare flops lose their
 dont_touch mark for hold repair, so that their scan links can take
-buffers. In release 1.4 the round added or resized 28 cells and took the
-routed hold from -3.8 to +9.3 ps and 11 slew misses to none (run
-release-1.4-b).
+buffers. In release 1.5 the round added or resized 263 cells and took the
+routed hold from -2.7 to +10.0 ps and 2 slew misses to none (run
+release-1.5-c).
 
 10.8 Scan enable tree
 ---------------------
@@ -926,12 +930,17 @@ itself once the tree is built (``flow/clock_balance.tcl``), as follows.
   legalization and timing follow, and the pads' delay is read back after
   each round.
 
+The builder buffers its branches every 50 um and keeps its buffers off the
+macros. The gated groups' flops spread over the core, and without those
+buffers a node wire of the evaluator's result group ran 118 um and its
+stage read 170 ps at global routing (run release-1.5-b).
+
 Timing repair then runs with both corners loaded. A second balance on
-global-routing estimates was tried (run cts-2) and did not converge, so the
-pads are set on placement estimates only. In release 1.4 the routed tree
-reads 40 to 100 ps later than that balance and misses the 75 ps skew and
-400 ps insertion limits at SS (run release-1.4-b). The figures of the tree
-are given in the README for the run that made them.
+global-routing estimates was tried (runs cts-2 and release-1.5-a) and did
+not converge, so the pads are set on placement estimates only. In release
+1.5 the routed tree spreads over 349.7 to 473.6 ps at SS and misses the
+75 ps skew and 400 ps insertion limits (run release-1.5-c). The figures of
+the tree are given in the README for the run that made them.
 
 11 Sign-off plan
 ================

@@ -63,13 +63,21 @@ count of sign-off's drc and routing checks.
    -1.4-a
    release eb3b2cc,   GDS       +64.9  0     +8.69  0        0       14,911       2026-12-25-release-1.4-b.rst
    -1.4-b  b20118d
+   release 8a2d333    grt       -28.5  -208  -43.9  0        not run 15,227       2026-12-25-release-1.5-a.rst
+   -1.5-a
+   release c231d23    grt       -83.8  -5889 -79.1  0        not run 15,039       2026-12-25-release-1.5-b.rst
+   -1.5-b
+   release cb2ff12    GDS       +34.6  0     +7.59  0        0       14,959       2026-12-25-release-1.5-c.rst
+   -1.5-c
    ======= ========== ========= ====== ===== ====== ======== ======= ============ =========================
 
-Release 1.4's area is the cells' and the macros' area by sign-off.
+Release 1.4's and 1.5's areas are the cells' and the macros' area by
+sign-off; the runs stopped at global routing give the flow's own figure.
 
 2 Function runs
 ===============
 
 The runs of the testbench, its mutants and the protocol models that decided
 something are recorded in 2026-12-22-function.rst, and the tests of
-findings W1 to W3 in 2026-12-25-function-1.4.rst.
+findings W1 to W3 in 2026-12-25-function-1.4.rst, and the book link
+rounds of one to four closes an event in 2026-12-25-function-1.5.rst.

@@ -2,19 +2,19 @@ name,figure,value
 auction_scheduler,bench_decision_latency_cycles,6
 auction_scheduler,bench_event_interval_cycles,3
 auction_scheduler,bench_start_interval_cycles,8
-auction_scheduler,cell_area_um2,7537.29
+auction_scheduler,cell_area_um2,7584.18
 auction_scheduler,core_area_um2,22937.7
 auction_scheduler,die_area_um2,23610.1
 auction_scheduler,excepted_endpoints,1708
 auction_scheduler,exceptions,8
-auction_scheduler,hold_slack_ns,0.00869
+auction_scheduler,hold_slack_ns,0.007585
 auction_scheduler,max_delays_ns,1.25
 auction_scheduler,period_ns,1.25
-auction_scheduler,power_mw,53.0478
-auction_scheduler,setup_slack_ns,0.064894
-auction_scheduler,synth_cells,43362
-auction_scheduler,timed_endpoints,35634
-auction_scheduler,wire_length_um,530360
+auction_scheduler,power_mw,53.1614
+auction_scheduler,setup_slack_ns,0.034592
+auction_scheduler,synth_cells,43588
+auction_scheduler,timed_endpoints,35666
+auction_scheduler,wire_length_um,544714
 auction_scheduler-eco,bench_decision_latency_cycles,6
 auction_scheduler-eco,bench_event_interval_cycles,3
 auction_scheduler-eco,bench_start_interval_cycles,8

@@ -12,111 +12,115 @@ start order, each after the previous allocation's fence. It is hardened
 flat on ASAP7 at 800 MHz with eleven SRAM macros (ten 256x64 and one 256x32,
 the 256x128 shape being withdrawn). The chip carries eight copies.
 
-![Routed block, run release-1.4-b](runs/2026-12-25-release-1.4-b.png)
+![Routed block, run release-1.5-c](runs/2026-12-25-release-1.5-c.png)
 
-**Release 1.4 passes `signoff` but is not signed off in full.** Release
-1.4 is commit b20118d, the layout of run release-1.4-b: `make signoff
-SIGNOFF_FLAGS=--record` gave SIGNOFF PASS with 28 checks passed and
-`signoff run --release` SIGNOFF PASS with 29 passed and nothing open, and
-every project check and its `-fails` twin passed but `check-skew-final`,
-whose clk skew and insertion limits at SS are missed (below). The stages
-up to routing were built from an empty build folder at commit eb3b2cc,
-whose flow inputs are the same, and the ECO stage, the finish and every
-check ran at b20118d in that folder (run record). It is the layout to
-integrate. It repairs three faults of release 1.3's RTL (design
-review, section 4): a walker pass that followed a stale link could close a
-new auction that had taken a released row before its tick (W1), the
-walker stopped for good when the 32-bit timebase wrapped (W2), and the
-wheel engine's work queue held the book link while the close queue had
-room (W3). The RTL changed, so the block was laid out again at the frozen
-outline. Release 1.3 (commit 8dbcb48, run release-1.3-4) is the release
-before it; its metal-ECO rehearsal patch, `eco/rehearsal.patch`, belongs
-to that database and runs at that commit.
+**Release 1.5 passes `signoff` but is not signed off in full.** Release
+1.5 is the layout of run release-1.5-c, built at commit cb2ff12. Its
+stages up to placement ran from an empty build folder at commits e2ae70f
+and 9c46439, whose later flow inputs are unchanged, and the clock tree and
+every later stage in that folder at cb2ff12 (run record). `make signoff
+SIGNOFF_FLAGS=--record` at commit c7cc520, which adds only run records,
+gave SIGNOFF PASS with 28 checks passed, and `signoff run --release`
+SIGNOFF PASS with 29 passed and nothing open. Every project check and its
+`-fails` twin passed but `check-skew-final`, whose clk skew and insertion
+limits are missed (below), and `read-views`, which failed at release 1.4's
+hold margins and passed at the margins that the integration notes state
+for release 1.5 (commit 561255f, the same flow). It is the layout to integrate. Its RTL takes the book link's ready from
+the close queue's room alone: the close sequencer holds its loads while
+`64 - CLOSE_QUEUE_DEPTH` loaded closes still await their wheel unlink, so
+the wheel engine's unlink queue can no longer hold the book link (design
+review, finding W3). Release 1.4 (commit b20118d, run release-1.4-b)
+carries the repairs of findings W1 and W2 and a part of W3, and is the
+release before it.
+Release 1.3's metal-ECO rehearsal patch, `eco/rehearsal.patch`, belongs to
+that database and runs at commit 8dbcb48.
 
 ## RTL freeze
 
-The RTL was frozen at commit db96727, and moved twice for a reason: the
-synchronizer of `ahb_hresetn`'s assertion (review row S6, commit 2792d1c)
-and the repairs of findings W1 to W3, each shown by a bench test that
-failed before them (commit f5f73c5, 43,373 synthesized cells). The die
-outline is fixed at 187.65 x 125.82 um (core 185.49 x 123.66 um, 1.5:1),
-which the flow now takes from its settings; the cells and macros of the
-repaired RTL fill 56.7% of it at the floorplan.
+The RTL was frozen at commit db96727, and moved three times for a reason:
+the synchronizer of `ahb_hresetn`'s assertion (review row S6, commit
+2792d1c), the repairs of findings W1 to W3 (commit f5f73c5), and the
+close sequencer's unlink hold that completes W3 (commit e2ae70f, 43,599
+synthesized cells), each shown by a bench test that failed before it.
+The die outline is fixed at 187.65 x 125.82 um (core 185.49 x 123.66 um,
+1.5:1), which the flow takes from its settings; the cells and macros fill
+56.85% of it at the floorplan.
 
 ## Targets and results
 
-Figures come from run release-1.4-b (commit b20118d) unless a row names
+Figures come from run release-1.5-c (commit cb2ff12) unless a row names
 another run. Timing is `signoff`'s, on the routed layout with extracted
 parasitics, 5% OCV and 10% on the SRAMs' typical-only views, so paths
 through the SRAMs are estimates.
 
 | Target | Result | Run | Status |
 |---|---|---|---|
-| core clock 1.25 ns at SS 0.63 V 100 C, setup met at every corner | +64.9 ps at SS, +222.5 ps at TT, +286.9 ps at FF | release-1.4-b | met |
-| hold met at SS and FF (8 ps uncertainty) | +29.3 ps at SS, +16.7 ps at TT, +8.69 ps at FF | release-1.4-b | met |
-| fabric clock 2.5 ns, asynchronous | crossings bounded at 1.25 ns; crossings check passes | release-1.4-b | met |
-| modes func and shift, full scan, clock gating | 8,423 scan flops (52 of them spares) on 8 chains; shift setup +591.9 ps; scan flush passes | release-1.4-b | met |
-| port budgets 500 / 650 / 1,000 / 625 ps | constrained, sdc and slack checks pass | release-1.4-b | met |
-| outline 1.5:1 at 56%, fixed at RTL freeze | 185.49 x 123.66 um core, 56.7% at the floorplan, 65% routed | release-1.4-b | met |
-| signals on M1 to M7, M8 and M9 power only | routing check 0 violations; DRC and LVS pass | release-1.4-b | met |
-| SLVT at most 32% of cells | 6.6% | release-1.4-b | met |
-| static drop at most 3% per rail | 0.911% VDD and 1.154% VSS at TT (sign-off); 1.11% VDD and 1.41% VSS at SS, no pin over (project check) | release-1.4-b | met |
-| detailed routing ends with no marker by itself | 0 violations after routing and after the ECO round's routes | release-1.4-b | met |
-| clock-pin slew at most 60 ps | 36.8 ps at TT, 0 pins over | release-1.4-b | met |
-| clk skew 75 ps, insertion 400 ps (project) | 93.8 ps and 487.3 ps at SS (72.4 ps and 293.7 ps at FF) | release-1.4-b | missed (below) |
-| spares within 25 um of every logic cell for each gate kind, 40 um for the flip-flop | 21.4 um and 21.4 um (`check-spares`) | release-1.4-b | met |
+| core clock 1.25 ns at SS 0.63 V 100 C, setup met at every corner | +34.6 ps at SS, +187.6 ps at TT, +266.3 ps at FF | release-1.5-c | met |
+| hold met at SS and FF (8 ps uncertainty) | +28.8 ps at SS, +16.3 ps at TT, +7.59 ps at FF | release-1.5-c | met |
+| fabric clock 2.5 ns, asynchronous | crossings bounded at 1.25 ns; crossings check passes | release-1.5-c | met |
+| modes func and shift, full scan, clock gating | 8,431 scan flops (52 of them spares) on 8 chains; shift setup +559.1 ps; scan flush passes | release-1.5-c | met |
+| port budgets 500 / 650 / 1,000 / 625 ps | constrained, sdc and slack checks pass | release-1.5-c | met |
+| outline 1.5:1 at 56%, fixed at RTL freeze | 185.49 x 123.66 um core, 56.85% at the floorplan | release-1.5-c | met |
+| signals on M1 to M7, M8 and M9 power only | routing check 0 violations; DRC and LVS pass | release-1.5-c | met |
+| SLVT at most 32% of cells | 5.9% | release-1.5-c | met |
+| static drop at most 3% per rail | 0.905% VDD and 1.151% VSS at TT (sign-off); 1.11% VDD and 1.41% VSS at SS, no pin over (project check) | release-1.5-c | met |
+| detailed routing ends with no marker by itself | 0 markers after the ECO round's routes | release-1.5-c | met |
+| clock-pin slew at most 60 ps | 37.9 ps at TT | release-1.5-c | met |
+| clk skew 75 ps, insertion 400 ps (project) | 123.9 ps and 473.6 ps at SS, 93.4 ps and 286.6 ps at FF; release-1.4-b read 93.8 ps and 487.3 ps at SS | release-1.5-c | missed (below) |
+| spares within 25 um of every logic cell for each gate kind, 40 um for the flip-flop | 21.4 um and 21.3 um (`check-spares`) | release-1.5-c | met |
 | one book event every 3 cycles | 3.000; 3.00 in 120 one-close events with prompt fences | bench, test=workload and test=backpressure | met |
-| book link's ready from close queue room alone | the two stated bursts take every round; a run of events that each close two or more auctions holds it on the unlink queue (below) | function-1.4 | partly met |
+| book link's ready from close queue room alone | no round lost with room in rounds of 1 to 4 closes an event with prompt fences (3.00, 5.76, 9.70, 12.10 cycles an event) | function-1.5 | met |
 | one start every 8 cycles | 8.000 | bench, test=workload | met |
 | decision latency at most 7 cycles | 6 | bench, all runs | met |
-| hold margin of the timing models stated, read-back fails beyond it | 30 ps at SS, 15 ps at FF; the views need at most 26.6 ps at SS and 13.5 ps at FF (`read-views`) | release-1.4-b | met |
-| about 48,000 cells | 43,373 synthesized, 53,899 placed with 672 spares (taps aside) | release-1.4-b | met |
+| hold margin of the timing models stated, read-back fails beyond it | 35 ps at SS, 20 ps at FF; the views need at most 30.0 ps at SS and 15.2 ps at FF (`read-views`; it failed at release 1.4's 30 and 15 ps) | release-1.5-c | met |
+| about 48,000 cells | 43,599 synthesized, 54,374 placed with 672 spares (taps aside) | release-1.5-c | met |
 
-Power at TT from the workload is 53.048 mW (`signoff`), against 52.463
-mW for release 1.3 on its own netlist; the difference was not broken down.
+Power at TT from the workload is 53.161 mW (`signoff`), against 53.048
+mW for release 1.4 on its own netlist; the difference was not broken down.
 
 ## Closed and open
 
-Closed: findings W1 to W3 with their tests (W3 for the bursts that it
-names), the RTL, the testbench and reference model (twelve runs, 100% of
-lines and branches, 30 of 30 and 19 of 20 mutants), the Murphi models, the
-interface specification, the specification and the design review table,
-the constraints of both modes, the flow from RTL to GDS at the outline
-fixed at RTL freeze, the spare cells and their reach check, the ECO stage
-with its flavour step and its round for slew and hold, every `signoff`
-check, every project check but `check-skew-final`, and the hand-off views,
-read back against the top's hold margin. The metal-only ECO stage was
-rehearsed on release 1.3's database only (below).
+Closed: findings W1 to W3 with their tests, the RTL, the testbench and
+reference model (twelve runs, 100% of lines and branches, 30 of 30 and 19
+of 20 mutants), the Murphi models, the interface specification, the
+specification and the design review table, the constraints of both modes,
+the flow from RTL to GDS at the outline fixed at RTL freeze, the spare
+cells and their reach check, the ECO stage with its flavour step and its
+round for slew and hold, every `signoff` check, every project check but
+`check-skew-final`, and the hand-off views, read back against the top's
+hold margin. The metal-only ECO stage was rehearsed on release 1.3's
+database only (below).
 
 Open and known weaknesses:
 
-- the clk tree misses the specification's skew and insertion limits at
-  SS, checked by the project's `check-skew-final`: 93.8 ps and 487.3 ps
-  against 75 and 400 ps (72.4 ps and 293.7 ps at FF pass; run
-  release-1.4-a read 92.5 and 502.9 ps). The tree is balanced to 31.8 ps
-  on placement estimates and reads 40 to 100 ps later after routing; the
-  latest pin sits behind a close-queue subtree stage whose long wire reads
-  97.3 ps routed: its driver stands in the channel west of
-  `u_context_bank3_a` and the route goes round the macro (177 um for a
-  half perimeter of 48 um), and the `clk` port's own net is routed 143 um
-  for 9 um, which the placement estimates behind the balance do not see
-  (run record). Moving leaf buffers next to their sinks met the
-  clock-pin slew limit but not this. `signoff`'s timing, slew and clock checks
-  pass with the routed tree. Two attempts. The list of open items that
-  `signoff` reads takes only the specification's rows, so this miss is
-  listed here, and `make signoff` ends with a failure on it.
-- the book link's ready also needs room for 16 more unlinks in the wheel
-  engine's unlink queue of 64. The engine unlinks one auction in 2 to 5
-  cycles on single-port link memories, slower than the close link sends
-  closes when fences return at once, so events that each close two or
-  more auctions hold the link on that queue while the close queue has
-  room (6.06 cycles an event for two closes, in a scratch bench; run
-  function-1.4). The stated cases of one close an event take every round.
+- the clk tree misses the specification's skew and insertion limits,
+  checked by the project's `check-skew-final`: 123.9 ps and 473.6 ps at SS
+  against 75 and 400 ps, and 93.4 ps of skew at FF (run release-1.5-c).
+  The tree as first built read 92.5 and 502.9 ps at SS (release-1.4-a),
+  and three attempts followed: leaf buffers moved to their sinks
+  (release-1.4-b, 93.8 and 487.3 ps), larger tree buffers (release-1.5-a,
+  worse at global routing, stopped), and branches buffered every 50 um
+  with the tree's buffers kept off the macros (release-1.5-c, which met
+  timing where release 1.4's tree on the same netlist missed setup by 84
+  ps at global routing, run release-1.5-b). The tree is balanced to about 31 ps on
+  placement estimates; what limits it is the routed length of the gated
+  groups' node wires, which those estimates do not see, and a balance on
+  global-routing estimates did not converge (runs cts-2 and release-1.5-a).
+  `signoff`'s timing, slew and clock checks pass with the routed tree. The
+  list of open items that `signoff` reads takes only the specification's
+  rows, so this miss is listed here, and `make signoff` ends with a
+  failure on it.
+- the reference model cannot see the wheel engine's progress, so its
+  decision-latency check leaves out events that the close sequencer's
+  unlink hold could delay, on a bound that is reasoned, not proved (a
+  queued unlink within 32 cycles with nothing due). The random runs then
+  take fewer latency samples (17 of 355 in `workload` with seed 1); the
+  directed `latency` run keeps all 39 (run function-1.5).
 - the reference model counts a released row as maybe free until a start
   takes it, since the time from fence to free row has no bound, so its
   check of the lowest free row weakens once every row has been used.
 - the metal-ECO rehearsal was run on release 1.3's database (run eco-6),
-  not on release 1.4's.
+  not on release 1.5's.
 - the routed setup loss on the index cycle's paths (30 to 35 ps from global
   to detailed routing with the spares in) is made up after routing by the
   flavour step, not removed at its source: repair at global route still
@@ -163,8 +167,6 @@ Open and known weaknesses:
   markers on one net each on layouts where the router's report and
   sign-off's routing check find none or five (run eco-3); why is not
   found, and the flow does not use that check.
-- a balance of the clock tree on global-routing estimates did not converge
-  (run cts-2), so the pads are set on placement estimates only.
 - a write whose data phase meets a falling `ahb_hresetn` takes the data on
   `ahb_hwdata` at the next edge, so the manager must hold it (interface
   specification, section 9.2).

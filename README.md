@@ -116,6 +116,10 @@ Open and known weaknesses:
   queued unlink within 32 cycles with nothing due). The random runs then
   take fewer latency samples (17 of 355 in `workload` with seed 1); the
   directed `latency` run keeps all 39 (run function-1.5).
+- release 1.5's setup at SS, +34.6 ps, is below the +45.8 ps that the ECO
+  stage's flavour step aims for: the worst path, from `push_append` to the
+  address of `u_index_way0`, had no LVT cell left to swap (specification,
+  section 10.7; run release-1.5-c).
 - the reference model counts a released row as maybe free until a start
   takes it, since the time from fence to free row has no bound, so its
   check of the lowest free row weakens once every row has been used.

@@ -3218,6 +3218,76 @@ module auction_scheduler_tb;
   // Run: collide
   // ---------------------------------------------------------------------------
 
+  task automatic expect_remaining(bit [27:0] number, int index, bit [19:0] wanted, string what);
+    if (members_of(number) <= index)
+      bench_fail($sformatf("full-width fields: %s: series has %0d open auctions", what, members_of(number)));
+    else if (member(number, index).remaining != wanted)
+      bench_fail($sformatf("full-width fields: %s: remaining size 0x%05h, expected 0x%05h", what,
+                           member(number, index).remaining, wanted));
+  endtask
+
+  // Limits, sizes and prices at the top bits of their fields (interface
+  // specification, sections 3.1, 3.2 and 4.3 to 4.6), with one member of a
+  // series in each bank. Each fill, remaining size and price compare below
+  // turns on the highest bit of its field, and the results of the closes
+  // carry remaining sizes of 2^19 and more, which the model checks bit by bit.
+  task automatic full_width_fields(bit [27:0] f, bit [27:0] g);
+    longint taken;
+    int     closes;
+    bit [3:0] banks;
+
+    open_auction(f, 0, 24'hFFFFFF, 20'hFFFFF, 200);
+    open_auction(f, 1, 24'h800000, 20'h80000, 201);
+    open_auction(f, 0, 24'h800001, 20'h80001, 202);
+    open_auction(f, 1, 24'h000001, 20'h7FFFF, 203);
+    banks = '0;
+    for (int i = 0; i < 4; i++)
+      banks[member(f, i).bank] = 1;
+    if (banks != 4'hF)
+      bench_fail("full-width fields: the four auctions of the series are not one in each bank");
+    drain("full-width fields: starts");
+    closes = closes_taken;
+
+    // a sell response of 2^19 against 2^20 - 1: the oldest buy keeps 2^19 - 1
+    send_event(make_response(f, 1, 24'h800000, 20'h80000), taken);
+    drain("full-width fields: response of 2^19");
+    expect_closes(closes, 0, "full-width fields: response of 2^19");
+    expect_remaining(f, 0, 20'h7FFFF, "response of 2^19");
+
+    // a buy response of 1 at the top price: the oldest sell (2^19) keeps 2^19 - 1
+    send_event(make_response(f, 0, 24'hFFFFFF, 20'h00001), taken);
+    drain("full-width fields: response of 1");
+    expect_closes(closes, 0, "full-width fields: response of 1");
+    expect_remaining(f, 1, 20'h7FFFF, "response of 1 at the top price");
+
+    // a buy response at 2^23 - 1 is below the sell limit of 2^23 and goes to
+    // the youngest sell (limit 1)
+    send_event(make_response(f, 0, 24'h7FFFFF, 20'h00002), taken);
+    drain("full-width fields: response below 2^23");
+    expect_closes(closes, 0, "full-width fields: response below 2^23");
+    expect_remaining(f, 1, 20'h7FFFF, "response below the sell limit of 2^23");
+    expect_remaining(f, 3, 20'h7FFFD, "response below the sell limit of 2^23");
+
+    // a sell response of 2^20 - 1 at 2^23 + 1 fills the oldest buy
+    send_event(make_response(f, 1, 24'h800001, 20'hFFFFF), taken);
+    drain("full-width fields: filling response");
+    expect_closes(closes, 1, "full-width fields: filling response");
+
+    // a quote with ask 2^23 + 1 ends the buy of that limit (2^19 + 1 left) and
+    // sweeps the older sell (2^19 - 1 left); the younger sell stays open
+    send_event(make_quote(f, 24'd0, 24'h800001), taken);
+    drain("full-width fields: quote at 2^23 + 1");
+    expect_closes(closes, 3, "full-width fields: quote at 2^23 + 1");
+    expect_remaining(f, 0, 20'h7FFFD, "quote at 2^23 + 1");
+
+    // expiries: the last sell (2^19 - 3 left) and a lone buy of 2^19
+    open_auction(g, 0, 24'h000001, 20'h80000, 1);
+    expire_everything("full-width fields: expiries");
+    drain("full-width fields: expiries");
+    if (members_of(f) != 0 || members_of(g) != 0)
+      bench_fail("full-width fields: auctions left open after their expiry");
+  endtask
+
   task automatic run_collide();
     bit [27:0] y;
     bit [27:0] x;
@@ -3313,6 +3383,8 @@ module auction_scheduler_tb;
     drain("accepted event");
     expect_closes(closes, 1, "accepted book event");
     check_registers("collide counters");
+
+    full_width_fields(pool[3], pool[4]);
 
     // every row of every bank taken: 256 series of four, one in each set
     expire_everything("before the fill");

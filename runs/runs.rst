@@ -80,4 +80,5 @@ sign-off; the runs stopped at global routing give the flow's own figure.
 The runs of the testbench, its mutants and the protocol models that decided
 something are recorded in 2026-12-22-function.rst, and the tests of
 findings W1 to W3 in 2026-12-25-function-1.4.rst, and the book link
-rounds of one to four closes an event in 2026-12-25-function-1.5.rst.
+rounds of one to four closes an event in 2026-12-25-function-1.5.rst,
+and the phase of fields at their top bits in 2026-12-26-function-1.6.rst.

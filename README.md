@@ -82,7 +82,7 @@ mW for release 1.4 on its own netlist; the difference was not broken down.
 
 Closed: findings W1 to W3 with their tests, the RTL, the testbench and
 reference model (twelve runs, 100% of lines and branches, 30 of 30 and 19
-of 20 mutants), the Murphi models, the interface specification, the
+of 20 mutants, run function-1.6), the Murphi models, the interface specification, the
 specification and the design review table, the constraints of both modes,
 the flow from RTL to GDS at the outline fixed at RTL freeze, the spare
 cells and their reach check, the ECO stage with its flavour step and its
@@ -120,6 +120,9 @@ Open and known weaknesses:
   stage's flavour step aims for: the worst path, from `push_append` to the
   address of `u_index_way0`, had no LVT cell left to swap (specification,
   section 10.7; run release-1.5-c).
+- the random runs draw start sizes of 1 to 999 and limits of 1,000 to
+  1,200; the top bits of the size, limit and price fields are reached only
+  by one phase of `test=collide`, at a few values (run function-1.6).
 - the reference model counts a released row as maybe free until a start
   takes it, since the time from fence to free row has no bound, so its
   check of the lowest free row weakens once every row has been used.

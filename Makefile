@@ -31,7 +31,8 @@ OR_COMMON := $(SETUP) flow/auction_scheduler/layer_rc.tcl flow/util.tcl flow/lib
         check-floorplan check-vt check-withdrawn check-floorplan-fails \
         check-vt-fails check-skew check-skew-final check-skew-fails \
         check-scan check-scan-fails check-four-state check-four-state-fails \
-        check-chains-fails check-spares check-spares-fails \
+        check-chains-fails check-spares check-spares-fails check-listed-misses-fails \
+        selftest-pass selftest-fail selftest-stop \
         cts grt route eco finish signoff clean FORCE
 
 all: place image
@@ -281,8 +282,13 @@ check-floorplan-fails: $(OUT)/floorplan.odb
 # ---------------------------------------------------------------------------
 # Everything from a clean checkout to GDS, then the sign-off command and,
 # beside it, the project's own checks, each with its log under
-# $(OUT)/signoff_logs. All run even when one fails; the target fails if any
-# did. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv,
+# $(OUT)/signoff_logs. All run even when one fails. A check in LISTED_MISSES
+# fails on the release and is listed as a miss, with its figures, in the
+# README's open items: its failure prints as MISS with the check's FAIL
+# lines, and its passing fails the target, since the list is then out of
+# date. The target fails if any other check fails or if the sign-off
+# command's verdict is not SIGNOFF PASS (scripts/project_checks.sh).
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv,
 # which the record check compares with on every later run.
 SIGNOFF_FLAGS ?=
 PROJECT_CHECKS := check-cells check-spares check-spares-fails check-withdrawn check-floorplan check-floorplan-fails check-chains-fails \
@@ -290,22 +296,41 @@ PROJECT_CHECKS := check-cells check-spares check-spares-fails check-withdrawn ch
                   check-scan check-scan-fails check-four-state check-four-state-fails \
                   check-annotation check-annotation-fails check-power check-power-fails \
                   check-ir check-ir-fails views read-views
+LISTED_MISSES  := check-skew-final
 
 signoff: $(OUT)/final.gds
 	@mkdir -p $(OUT)/signoff_logs
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) > $(OUT)/signoff_logs/signoff.log 2>&1 & signoff_pid=$$!; \
-	for check in $(PROJECT_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check CHECK_DB=$(OUT)/final.odb VT_DB=$(OUT)/final.odb \
-	       > $(OUT)/signoff_logs/$$check.log 2>&1; then \
-	    echo "pass  $$check"; \
-	  else \
-	    echo "FAIL  $$check"; status=1; \
-	  fi; \
-	done; \
+	scripts/project_checks.sh $(OUT)/signoff_logs "$(PROJECT_CHECKS)" "$(LISTED_MISSES)" \
+	  CHECK_DB=$(OUT)/final.odb VT_DB=$(OUT)/final.odb || status=1; \
 	wait $$signoff_pid || status=1; \
-	echo "signoff: $$(tail -1 $(OUT)/signoff_logs/signoff.log)"; \
+	verdict=$$(tail -1 $(OUT)/signoff_logs/signoff.log); \
+	echo "signoff: $$verdict"; \
+	case "$$verdict" in *"SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
 	exit $$status
+
+# The verdicts of scripts/project_checks.sh on stand-in checks: an unlisted
+# failure, a listed miss that passes and a listed miss that stops with no
+# FAIL line must each fail it, and a listed miss with its FAIL line must not.
+check-listed-misses-fails:
+	@mkdir -p $(OUT)/bad/listed
+	@if scripts/project_checks.sh $(OUT)/bad/listed "selftest-pass selftest-fail" "" > $(OUT)/bad/listed/a.txt; then \
+	  echo "error: an unlisted failing check passed"; exit 1; fi
+	@if scripts/project_checks.sh $(OUT)/bad/listed "selftest-pass selftest-fail" "selftest-pass selftest-fail" > $(OUT)/bad/listed/b.txt; then \
+	  echo "error: a listed miss that passes was taken"; exit 1; fi
+	@if scripts/project_checks.sh $(OUT)/bad/listed "selftest-pass selftest-stop" "selftest-stop" > $(OUT)/bad/listed/c.txt; then \
+	  echo "error: a listed miss with no FAIL line was taken"; exit 1; fi
+	@scripts/project_checks.sh $(OUT)/bad/listed "selftest-pass selftest-fail" "selftest-fail" > $(OUT)/bad/listed/d.txt \
+	  || { cat $(OUT)/bad/listed/d.txt; echo "error: a listed miss failed the checks"; exit 1; }
+	@grep -h "^FAIL\|^MISS\|^ " $(OUT)/bad/listed/[abcd].txt
+
+selftest-pass:
+	@true
+selftest-fail:
+	@echo "FAIL  stand-in figure 2 (limit 1)"; false
+selftest-stop:
+	@echo "stopped before judging"; false
 
 clean:
 	rm -rf $(OUT)

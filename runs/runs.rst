@@ -69,10 +69,14 @@ count of sign-off's drc and routing checks.
    -1.5-b
    release cb2ff12    GDS       +34.6  0     +7.59  0        0       14,959       2026-12-25-release-1.5-c.rst
    -1.5-c
+   clean-  e37d78f    GDS       +30.2  0     +6.89  0        0       14,956       2026-12-26-clean-1.5.rst
+   1.5
    ======= ========== ========= ====== ===== ====== ======== ======= ============ =========================
 
-Release 1.4's and 1.5's areas are the cells' and the macros' area by
-sign-off; the runs stopped at global routing give the flow's own figure.
+Release 1.4's and 1.5's areas, and clean-1.5's, are the cells' and the
+macros' area by sign-off; the runs stopped at global routing give the
+flow's own figure. Run clean-1.5 is release 1.5 built again from a clean
+checkout.
 
 2 Function runs
 ===============

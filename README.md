@@ -34,6 +34,13 @@ carries the repairs of findings W1 and W2 and a part of W3, and is the
 release before it.
 Release 1.3's metal-ECO rehearsal patch, `eco/rehearsal.patch`, belongs to
 that database and runs at commit 8dbcb48.
+Built again from a clean checkout of commit e37d78f, whose flow inputs are
+cb2ff12's (run clean-1.5), the flow repeated release-1.5-c up to the clock
+tree and gave another layout from global routing on. That layout also
+passes `signoff` (SIGNOFF PASS, 29 passed: setup +30.2 ps at SS, hold
++6.89 ps at FF, 53.167 mW) and misses the same skew limits; the figures
+below are release-1.5-c's. At commit a458710 `make signoff` on that
+layout exits with 0 and prints `check-skew-final` as a listed miss.
 
 ## RTL freeze
 
@@ -95,7 +102,8 @@ Open and known weaknesses:
 
 - the clk tree misses the specification's skew and insertion limits,
   checked by the project's `check-skew-final`: 123.9 ps and 473.6 ps at SS
-  against 75 and 400 ps, and 93.4 ps of skew at FF (run release-1.5-c).
+  against 75 and 400 ps, and 93.4 ps of skew at FF (run release-1.5-c;
+  120.1, 468.3 and 90.0 ps in run clean-1.5).
   The tree as first built read 92.5 and 502.9 ps at SS (release-1.4-a),
   and three attempts followed: leaf buffers moved to their sinks
   (release-1.4-b, 93.8 and 487.3 ps), larger tree buffers (release-1.5-a,
@@ -129,6 +137,10 @@ Open and known weaknesses:
 - the reference model counts a released row as maybe free until a start
   takes it, since the time from fence to free row has no bound, so its
   check of the lowest free row weakens once every row has been used.
+- the flow did not repeat release-1.5-c from a clean checkout: on the
+  same inputs at 8 threads, global routing gave another result (run
+  clean-1.5), where earlier releases repeated byte for byte (run
+  release-1.2-2). The cause was not looked into.
 - the metal-ECO rehearsal was run on release 1.3's database (run eco-6),
   not on release 1.5's.
 - the routed setup loss on the index cycle's paths (30 to 35 ps from global

@@ -113,6 +113,9 @@ phase of ``test=collide``. The end of its output::
     project checks: 22 passed, 1 listed misses, 0 failed
     signoff: SIGNOFF PASS auction_scheduler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+``signoff run --release`` on the same layout at a458710, in its own
+output folder: SIGNOFF PASS, 29 passed, nothing open.
+
 4 Open
 ======
 

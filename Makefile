@@ -32,7 +32,7 @@ OR_COMMON := $(SETUP) flow/auction_scheduler/layer_rc.tcl flow/util.tcl flow/lib
         check-vt-fails check-skew check-skew-final check-skew-fails \
         check-scan check-scan-fails check-four-state check-four-state-fails \
         check-chains-fails check-spares check-spares-fails check-listed-misses-fails \
-        selftest-pass selftest-fail selftest-stop \
+        listed-misses selftest-pass selftest-fail selftest-stop \
         cts grt route eco finish signoff clean FORCE
 
 all: place image
@@ -282,11 +282,12 @@ check-floorplan-fails: $(OUT)/floorplan.odb
 # ---------------------------------------------------------------------------
 # Everything from a clean checkout to GDS, then the sign-off command and,
 # beside it, the project's own checks, each with its log under
-# $(OUT)/signoff_logs. All run even when one fails. A check in LISTED_MISSES
-# fails on the release and is listed as a miss, with its figures, in the
-# README's open items: its failure prints as MISS with the check's FAIL
-# lines, and its passing fails the target, since the list is then out of
-# date. The target fails if any other check fails or if the sign-off
+# $(OUT)/signoff_logs. All run even when one fails. LISTED_MISSES are the
+# keys without a colon in the pending list PENDING_LIST: checks that fail on
+# the release, each with its figures and cause in that row and in the
+# README's open items. A listed check's failure prints as MISS with the
+# check's FAIL lines, and its passing fails the target, since the list is
+# then out of date. The target fails if any other check fails or if the sign-off
 # command's verdict is not SIGNOFF PASS (scripts/project_checks.sh).
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv,
 # which the record check compares with on every later run.
@@ -296,7 +297,8 @@ PROJECT_CHECKS := check-cells check-spares check-spares-fails check-withdrawn ch
                   check-scan check-scan-fails check-four-state check-four-state-fails \
                   check-annotation check-annotation-fails check-power check-power-fails \
                   check-ir check-ir-fails views read-views
-LISTED_MISSES  := check-skew-final
+PENDING_LIST   ?= tb/pending
+LISTED_MISSES  := $(shell awk 'NF && $$1 !~ /:/ { print $$1 }' $(PENDING_LIST))
 
 signoff: $(OUT)/final.gds
 	@mkdir -p $(OUT)/signoff_logs
@@ -313,8 +315,13 @@ signoff: $(OUT)/final.gds
 # The verdicts of scripts/project_checks.sh on stand-in checks: an unlisted
 # failure, a listed miss that passes and a listed miss that stops with no
 # FAIL line must each fail it, and a listed miss with its FAIL line must not.
+# A stand-in pending list with a specification row and a project row must
+# list only the project row's check.
 check-listed-misses-fails:
 	@mkdir -p $(OUT)/bad/listed
+	@printf '%s\n' "$(DESIGN):bench:*  stand-in specification row" "selftest-fail  stand-in project row" > $(OUT)/bad/listed/pending
+	@listed=$$($(MAKE) -s --no-print-directory listed-misses PENDING_LIST=$(OUT)/bad/listed/pending); \
+	  [ "$$listed" = selftest-fail ] || { echo "error: the stand-in pending list gave '$$listed' as listed misses"; exit 1; }
 	@if scripts/project_checks.sh $(OUT)/bad/listed "selftest-pass selftest-fail" "" > $(OUT)/bad/listed/a.txt; then \
 	  echo "error: an unlisted failing check passed"; exit 1; fi
 	@if scripts/project_checks.sh $(OUT)/bad/listed "selftest-pass selftest-fail" "selftest-pass selftest-fail" > $(OUT)/bad/listed/b.txt; then \
@@ -324,6 +331,9 @@ check-listed-misses-fails:
 	@scripts/project_checks.sh $(OUT)/bad/listed "selftest-pass selftest-fail" "selftest-fail" > $(OUT)/bad/listed/d.txt \
 	  || { cat $(OUT)/bad/listed/d.txt; echo "error: a listed miss failed the checks"; exit 1; }
 	@grep -h "^FAIL\|^MISS\|^ " $(OUT)/bad/listed/[abcd].txt
+
+listed-misses:
+	@echo $(LISTED_MISSES)
 
 selftest-pass:
 	@true

@@ -981,11 +981,13 @@ lock,design,bench``, ``signoff run --early`` on the placed database, the flow
 through global placement, and a floorplan check of utilization, keep-outs,
 pin sides, macro orientation, chains and routing layers. ``make signoff``
 rebuilds the block from a clean checkout and runs ``signoff`` and the
-project checks. A project check that the release misses is named in the
-Makefile's ``LISTED_MISSES`` and in the README's open items with its figures;
-``make signoff`` prints it as ``MISS`` with the check's own lines, and fails
-on any other failing check, on a listed check that passes, and on a
-``signoff`` verdict other than SIGNOFF PASS.
+project checks. A project check that the release misses stands in the
+pending list ``tb/pending`` under the check's name, a key without a colon,
+with its figures and cause, and in the README's open items. The Makefile
+takes ``LISTED_MISSES`` from those rows; ``make signoff`` prints such a check
+as ``MISS`` with the check's own lines, and fails on any other failing check,
+on a listed check that passes, and on a ``signoff`` verdict other than
+SIGNOFF PASS.
 
 The close link and the group stage are model-checked in Murphi by ``make
 model``. The close link model checks fences, tags, timeouts and retires. The

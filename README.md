@@ -115,11 +115,12 @@ Open and known weaknesses:
   groups' node wires, which those estimates do not see, and a balance on
   global-routing estimates did not converge (runs cts-2 and release-1.5-a).
   `signoff`'s timing, slew and clock checks pass with the routed tree. The
-  list of open items that `signoff` reads takes only the specification's
-  rows, so this miss is listed here and in the Makefile's `LISTED_MISSES`:
-  `make signoff` still runs the check and prints it as `MISS` with its
-  figures, and fails if any other check fails, if this one comes to pass
-  (the list would then be out of date) or if `signoff` says other than
+  miss stands in the pending list `tb/pending` under the check's name,
+  with its figures and cause; `signoff` leaves a row under a key without a
+  colon to the project. The Makefile takes its `LISTED_MISSES` from those
+  rows: `make signoff` still runs the check and prints it as `MISS` with
+  its figures, and fails if any other check fails, if this one comes to
+  pass (the row would then be out of date) or if `signoff` says other than
   SIGNOFF PASS.
 - the reference model cannot see the wheel engine's progress, so its
   decision-latency check leaves out events that the close sequencer's
@@ -209,8 +210,8 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make views` | hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC) into `build/auction_scheduler/views/` |
 | `make check-annotation check-power check-ir` | the project's own parasitic, workload power and drop checks (part of `make signoff`); each has a `-fails` twin |
 | `scripts/drop_map.py` | a picture of the drop from a pin voltage file of either drop analysis |
-| `make signoff` | everything to GDS, then `signoff run` and, beside it, the project's checks and the views, a listed miss printed as `MISS` with its figures; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
-| `make check-listed-misses-fails` | `make signoff`'s handling of listed misses, on stand-in checks: an unlisted failure, a listed check that passes and one that stops without a verdict must each fail |
+| `make signoff` | everything to GDS, then `signoff run` and, beside it, the project's checks and the views, a listed miss (a row of `tb/pending` under a check's name) printed as `MISS` with its figures; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make check-listed-misses-fails` | `make signoff`'s handling of listed misses, on stand-in checks: an unlisted failure, a listed check that passes and one that stops without a verdict must each fail, and a stand-in pending list must give only its project row's check |
 | `make check-floorplan check-vt check-skew-final check-scan check-four-state` | single project checks; each has a `-fails` twin on a bad copy |
 | `make check-spares check-spares-fails` | the spare inventory and reach on the final database, and its bad copy |
 | `scripts/spare_clock_power.tcl` | the clock tree's power charged to the spare flops (run in `openroad`; an analysis, not a check) |

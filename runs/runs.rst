@@ -76,7 +76,9 @@ count of sign-off's drc and routing checks.
 Release 1.4's and 1.5's areas, and clean-1.5's, are the cells' and the
 macros' area by sign-off; the runs stopped at global routing give the
 flow's own figure. Run clean-1.5 is release 1.5 built again from a clean
-checkout.
+checkout. Run pending-1.5 (2026-12-26-pending-1.5.rst) is ``make signoff``
+on clean-1.5's layout at commit a3e0c48, with the listed miss read from
+the pending list; it built no stage.
 
 2 Function runs
 ===============

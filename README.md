@@ -39,8 +39,9 @@ cb2ff12's (run clean-1.5), the flow repeated release-1.5-c up to the clock
 tree and gave another layout from global routing on. That layout also
 passes `signoff` (SIGNOFF PASS, 29 passed: setup +30.2 ps at SS, hold
 +6.89 ps at FF, 53.167 mW) and misses the same skew limits; the figures
-below are release-1.5-c's. At commit a458710 `make signoff` on that
-layout exits with 0 and prints `check-skew-final` as a listed miss.
+below are release-1.5-c's. At commit a3e0c48 `make signoff` on that
+layout exits with 0 and prints `check-skew-final`, which stands in the
+pending list, as a listed miss (run pending-1.5).
 
 ## RTL freeze
 
